@@ -1,0 +1,771 @@
+=======================================
+Cividale-ECE design specification
+=======================================
+
+1 Design
+========
+
+Cividale-ECE is the Cauchy Reed-Solomon parity update engine of the
+scale-out storage NIC. When a host rewrites a 4 KiB data chunk of an
+erasure-coded stripe, the engine updates the stripe's four parity chunks in
+an on-chip buffer and writes them back to DRAM when the stripe leaves the
+buffer. A chunk is 128 beats of 32 bytes. Each beat brings the old and the
+new data of the chunk, and the engine forms the delta (old XOR new). The
+delta of parity ``p`` is the product of an 8 by 8 bit-matrix block with the
+beat taken as eight 4-byte packets. The block depends on the code profile
+(one of four), the data column (one of 16) and the parity (one of four).
+
+The engine accepts one beat a cycle at 1.1 GHz, which is 281.6 Gb/s of
+chunk data, while the stripes that it is sent are resident in the buffer.
+The NIC holds two engines, one for each 200GbE port. This specification
+covers one engine.
+
+1.1 Hierarchy
+-------------
+
+The engine is built in two levels. The top level ``ece_top`` holds its own
+logic and five instances of two hardened partitions, which are signed off
+before the top. The module and instance names below are fixed, because the
+sign-off limits use them.
+
+========== ============= =========================== ====================================================================== ===================
+Level      Module        Instances                   Contents                                                               Estimate
+========== ============= =========================== ====================================================================== ===================
+top        ``ece_top``   1                           APB registers, sequencer, load and flush arbiter, BIST controller,     11,000 cells
+                                                     bus pipeline stages
+XOR        ``ece_xor``   ``u_xor``                   delta, schedule SRAM, bit-matrix apply, schedule BIST                  23,000 cells, 1 macro
+slice      ``ece_slice`` ``u_slice0`` to             two-bank parity buffer, read-modify-write, load merge, flush,          20,000 cells, 8 macros
+                         ``u_slice3``                slice BIST                                                             each
+========== ============= =========================== ====================================================================== ===================
+
+Slice ``p`` holds parity ``p``. The engine holds about 114,000 cells and 33
+SRAM macros. The cell counts are first estimates and are replaced by the
+synthesized counts of the first synthesis runs of each level.
+
+1.2 Data flow
+-------------
+
+A chunk enters on the ingress port with a 64-bit descriptor on its first
+beat. The top's sequencer looks the stripe up in its buffer directory,
+admits the chunk only if its version is the stripe's next expected version,
+and emits one operation a cycle to each slice on a control bus. ``u_xor``
+forms the delta and applies the four blocks of the chunk's schedule word,
+then drives one 256-bit delta bus to each slice. Each slice adds its delta
+into the buffered copy of its parity chunk. A stripe that is not resident is
+given a free buffer slot at once, and its parity is loaded from DRAM and
+merged into the slot by the same read-modify-write. A slot is written back
+to DRAM through the flush port when it is evicted or drained. A completion
+is returned for every chunk, in chunk order.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+Two clocks enter ``ece_top``. The partitions receive only ``clk``.
+
+=========== =========== ======== =====================================================================
+Clock       Frequency   Period   Use
+=========== =========== ======== =====================================================================
+``clk``     1.1 GHz     909 ps   core, all partitions, load and flush ports
+``pclk``    100 MHz     10 ns    APB interface, asynchronous to ``clk``
+=========== =========== ======== =====================================================================
+
+``clk`` is the DDR5-4400 controller's half-rate clock, so the load and flush
+ports are synchronous to the controller. The only crossings are the APB
+register crossing and the reset synchronizers. In scan shift both clocks are
+driven by the tester at 100 MHz.
+
+2.2 Reset synchronization
+-------------------------
+
+Each clock domain has its own active-low reset pin, ``rst_n`` for the core
+and ``presetn`` for APB. Each pin is sampled by a two-stage synchronizer in
+its own domain, so both assertion and release take effect on that domain's
+clock edges, two edges after the pin changes. Every flop that is reset uses
+a synchronous reset, and no flop has an asynchronous reset. A domain is in reset while its
+synchronized reset is asserted.
+
+Every ready or valid output is forced low while its domain is in reset, so
+no port transfers while the logic behind it is in reset. The outputs
+concerned are ``ing_ready``, ``ld_ready``, ``fl_valid``, ``cpl_valid`` and
+``ld_req_valid`` for the core and ``apb_ready`` for APB. With ``test_mode``
+at 1 each synchronized reset follows its pin directly, so that scan controls
+it.
+
+2.3 Core reset alone
+--------------------
+
+A core reset returns every core register to its reset value. The table
+below gives what the engine keeps and what it loses.
+
+============================================ ======================================================================
+State                                        After a core reset
+============================================ ======================================================================
+Configuration registers                      reset values (ENABLE = 0, EPOCH = 0, bases 0, BIST results 0)
+Buffer directory                             empty, every slot FREE
+Buffered parity of open stripes              lost, software rebuilds the parity of every stripe that was open
+Chunk in flight                              lost, gets no completion
+Completions not yet accepted                 lost
+Load requests outstanding                    forgotten, their beats are accepted and discarded when they arrive
+Flush in progress                            cut after the last accepted beat, so only whole beats are written
+Slice valid bits                             cleared
+Schedule SRAM                                kept (only BIST overwrites it)
+APB domain                                   untouched, core-side accesses complete with ``apb_slverr``
+============================================ ======================================================================
+
+After the reset ends, the ingress port drops beats until the next
+``ing_first``, and no chunk is accepted until software sets ENABLE, which
+it does after writing a new EPOCH (integration notes, section 5.2). The load port accepts beats from the first cycle after the
+reset, and discards every beat whose tag is not expected (section 5.4).
+
+2.4 APB reset alone
+-------------------
+
+An APB reset ends the APB access in flight and changes nothing else. The
+configuration registers live in the core domain, so the engine's
+configuration, its traffic and the schedule SRAM are untouched. A write that
+was in flight may or may not have been performed. The first access after the
+APB reset ends completes normally.
+
+3 Modes
+=======
+
+Sign-off times three modes. Their names are fixed, because the limits use
+them.
+
+================ ========= ========= ==============================================================================
+Mode             ``clk``   ``pclk``  Case analysis
+================ ========= ========= ==============================================================================
+``func``         909 ps    10 ns     ``scan_en`` = 0, ``test_mode`` = 0
+``bist``         909 ps    10 ns     as ``func``, with the collars' BIST selects held at 1 on the BIST-active
+                                     register outputs
+``scan_shift``   10 ns     10 ns     ``scan_en`` = 1, ``test_mode`` = 1
+================ ========= ========= ==============================================================================
+
+The ``func`` mode times every functional memory path through its collar,
+with no exception. Setup is signed off at SS (0.63 V, 100 C) and hold at SS
+and FF. OCV is 5% on cells and nets and 10% on the SRAMs, whose Liberty is
+typical only. Clock uncertainty is 27 ps for setup and 10 ps for hold.
+
+4 Datapath and pipeline
+=======================
+
+4.1 Pipeline
+------------
+
+Cycle 0 is the cycle in which a beat is accepted on the ingress port. The
+table below gives the register that each cycle ends in, for ``u_slice3``.
+
+======= =========== ===========================================================================================
+Cycle   Level       Register at the end of the cycle
+======= =========== ===========================================================================================
+0       top         ingress port register
+1       top         hold stage (decode, directory lookup, grant, parity wait)
+2       ``u_xor``   input register (data, first, pass, profile, column)
+3       ``u_xor``   schedule SRAM read, addressed from the input register, and delta register (old XOR new)
+4       ``u_xor``   word AND delta, XOR tree, output register (the SRAM output on a first beat, the held
+                    word otherwise)
+5, 6    top         far-bus stages on ``delta3`` and on slice 3's control
+7       slice       delta input register, old parity register (read issued at the end of cycle 6)
+8       slice       old parity XOR delta, write register
+9       slice       SRAM write
+======= =========== ===========================================================================================
+
+The schedule word of a first beat is read from the registers that carry the
+beat itself, so a wait in the hold stage never separates a beat from its
+word. The word is held in ``u_xor`` for the rest of the chunk.
+
+4.2 Ingress-to-write budget
+---------------------------
+
+The sequencer releases a chunk ``RELEASE_CYCLES`` = 11 cycles after the
+acceptance of its last beat. Every granted beat must therefore reach its
+parity write within 11 cycles, counting the cycle of acceptance, in every
+slice. The number of top stages on the bus to each slice, and the resulting
+count, are given below.
+
+============== ============ ============== ================ =============== ================
+Slice          Bus stages   Write cycle    Cycles to write  With a wait     Spare with wait
+============== ============ ============== ================ =============== ================
+``u_slice0``   0            7              8                9               2
+``u_slice1``   1            8              9                10              1
+``u_slice2``   1            8              9                10              1
+``u_slice3``   2            9              10               11              0
+============== ============ ============== ================ =============== ================
+
+The far slice meets the count exactly when the beat takes the parity wait
+of section 4.3. Note that no register can be added on that path, whether a
+third bus stage, a collar register or a retiming stage, without raising
+``RELEASE_CYCLES``. Once a chunk is granted, no later beat waits in the hold
+stage except for one parity wait after a gap that the host left (section
+5.2), so the count holds for every beat and for the last beat in
+particular.
+
+4.3 Operation stream and parity rule
+------------------------------------
+
+The hold stage emits at most one operation to each slice in each cycle. A
+free-running cycle parity bit at the hold-stage output is cleared by the
+core reset. An UPDATE or READ of beat ``b`` is emitted only in a cycle whose
+parity equals ``b[0]``. A chunk is 128 beats long, so a chunk whose first
+beat goes at parity 0 keeps every later beat aligned. A first beat that
+reaches the hold stage at parity 1 waits one cycle there, with its data and
+control together. The slice operations are listed below.
+
+======= ========= ======================================================= ============================================
+Code    Name      Effect in the slice                                     Issued to
+======= ========= ======================================================= ============================================
+1       UPDATE    XOR the slice's delta bus into the beat, set its valid  all four slices (ingress beat) or the named
+                  bit                                                     slice (load merge)
+2       READ      return the beat on ``rd_data``, zero where its valid    one slice (flush)
+                  bit is clear
+3       CLEAR     clear the slot's 128 valid bits                         all four slices
+======= ========= ======================================================= ============================================
+
+A load merge uses the ingress data path. The hold stage puts the load beat
+on ``in_new`` of ``u_xor`` with ``in_pass`` set, ``u_xor`` passes it
+unchanged to all four delta buses, and only the slice named by the load tag
+receives an UPDATE. A READ uses no data path, so a merge into slice ``p``
+and a READ of slice ``q`` (``q`` not equal to ``p``) can share a cycle. A
+CLEAR shares its cycle with nothing, and is emitted before any other
+operation on its slot.
+
+4.4 Slice read-modify-write
+---------------------------
+
+Each slice holds two banks, and bank ``b[0]`` holds the even or odd beats.
+An operation that is at the slice's ports in cycle ``T`` reads its bank at
+the end of ``T+1`` and writes it at the end of ``T+4``. Because of the
+parity rule, each bank reads in every other cycle and writes in the cycles
+between, in every slice and whatever its bus latency. A beat whose valid bit
+is clear reads as zero, so a slot needs no zero fill before its first delta.
+
+The parity rule keeps operations on one beat an even number of cycles
+apart, so two of them can be two cycles apart. The later one would then read
+the bank one cycle before the earlier one's write, so the slice forwards the
+pending write. An operation at ``T`` on the slot and beat of an UPDATE at
+``T-2`` takes that UPDATE's write register as its old parity. Operations
+four or more cycles apart read the written bank.
+
+5 Sequencer
+===========
+
+5.1 Buffer directory
+--------------------
+
+The top's sequencer owns the buffer directory, with one entry a slot. An
+entry holds the stripe number, the next expected version, the state (FREE,
+record pending, resident, flushing), a dirty bit, the load and merge
+progress of its five loads, the count of granted chunks not yet released,
+and its grant age for eviction. A stripe occupies the same slot index in all
+four slices.
+
+5.2 Hold conditions
+-------------------
+
+A chunk's first beat waits in the hold stage, with ``ing_ready`` low behind
+it, while any of the following holds:
+
+1. ENABLE is 0, or a drain is running.
+2. No completion entry is free. The four entries are reserved at the grant or
+   drop decision and freed when the completion port accepts.
+3. The stripe is resident and its slot is being flushed. The beat waits until
+   the flush's record beat is accepted, and the stripe then proceeds as a
+   miss.
+4. The stripe misses and no clean free slot exists. The flush of a
+   releasable slot is started (section 5.6).
+5. The stripe misses, or its slot has just been allocated, and its version
+   record has not returned.
+6. A service window is open (section 6).
+7. The cycle parity is wrong, because beat 0 goes at parity 0.
+
+After the grant, no later beat of the chunk waits, except for one parity
+wait when the host left a gap (``ing_valid`` low) in mid-chunk. Gaps are
+legal. Beats of a granted chunk take priority over service work.
+
+``ing_ready`` is low while the core is in reset, and while ENABLE is 0 and no
+chunk is open. Beats that are not first beats and arrive with no chunk open
+are accepted and dropped.
+
+5.3 Grant, version and drop
+---------------------------
+
+On a hit, or on a miss whose record has returned, the chunk is granted when
+its descriptor version equals the slot's next expected version. The
+expected version is then incremented at once (modulo 65,536), and the slot
+is marked dirty. A stripe's next version is admitted without waiting for
+the previous chunk's release, because its writes trail the previous
+chunk's by 128 cycles.
+
+A chunk with any other version is dropped. Its 128 beats are accepted at
+full rate, nothing reaches the slices, and it completes with error = 1. A
+dropped chunk changes no parity and no version.
+
+5.4 Miss, load and merge
+------------------------
+
+On a miss with a clean free slot ``s``, the sequencer allocates the entry
+(stripe, record pending), emits a CLEAR of ``s``, and queues five load
+requests in order: the version record, then parity 0, 1, 2 and 3. A slot is
+clean free when it is FREE, or when it is resident, not dirty, with no load
+outstanding and no unreleased chunk. When the record beat returns, the
+slot's next expected version is taken from it and the grant decision of
+section 5.3 applies. The chunk's deltas go into the slot at once, and the
+loaded parity is merged later by the same read-modify-write, which is
+correct because XOR commutes.
+
+Load requests are issued in queue order, with at most eight outstanding. A
+load beat is taken only when its tag equals the tag of the oldest
+outstanding request of the current epoch. Any other beat is accepted and
+discarded. Beat ``b`` of a parity chunk is merged into slice ``kind`` at
+beat ``b``, in order. A request is retired after its last beat (one beat
+for a record, 128 for a parity chunk). ``ld_ready`` is low only in reset and
+while the two-beat merge buffer is full.
+
+5.5 Release and completion
+--------------------------
+
+``RELEASE_CYCLES`` = 11 cycles after the acceptance of a chunk's last beat,
+the chunk is released. Its completion is pushed into its reserved entry
+(error 0 when granted, 1 when dropped), and its slot may then be flushed.
+Completions leave in chunk order, which is the order in which first beats
+reach the hold stage.
+
+5.6 Flush and eviction
+----------------------
+
+A slot is releasable when it is resident and dirty, all five of its loads
+are merged, none of its chunks is unreleased, and it is not being flushed.
+When no clean free slot remains, or while a drain runs, the sequencer
+flushes the least recently granted releasable slot, one flush at a time.
+Eviction therefore starts as soon as the last clean free slot is taken, so
+that a miss normally finds one.
+
+A flush issues 512 READs (parity 0 to 3, beats 0 to 127), and each beat is
+sent on the flush port with its own address. The version record beat
+follows with ``fl_last`` = 1 and the next expected version in its bits 15:0.
+When the record beat is accepted, the slot becomes FREE. No flush starts
+while a granted chunk of its stripe is unreleased. Flush data passes from
+the slice through the top's arbiter registers and an eight-beat flush FIFO
+to the port register. READs are issued only against free FIFO credits.
+
+5.7 Drain
+---------
+
+A write of 1 to CTRL.DRAIN clears ENABLE and stops new grants. The open
+chunk finishes, outstanding loads are merged, every dirty slot is flushed
+and every clean slot is freed. DRAINING clears and IDLE sets together, when
+every slot is FREE and nothing is outstanding, including completions not
+yet accepted by the host.
+
+6 Sharing of operation cycles
+=============================
+
+6.1 Service window
+------------------
+
+Load merges, flush READs and CLEARs are service work. They share each
+slice's one operation a cycle with ingress beats, and an ingress beat
+UPDATEs all four slices, so no service operation runs in a cycle that
+carries a granted beat. Service work is pending when a load beat waits in
+the merge buffer, a started flush has a READ that the flush FIFO has credit
+for, or a CLEAR waits.
+
+When service work is pending and a new chunk's first beat is at the hold
+stage, the hold stage keeps that beat for a service window of 64 cycles
+before granting it. The window ends earlier in the first cycle in which no
+service operation can be issued. With no first beat waiting, service uses
+every cycle. Beats of a dropped chunk use no slice cycle, so service runs
+during them.
+
+6.2 Cost of a miss
+------------------
+
+The figures below follow from the window and the operation counts. They
+assume that the DDR5 controller returns load beats and accepts flush beats
+at one a cycle.
+
+=========================================================== ==================================================
+Figure                                                      Value
+=========================================================== ==================================================
+full rate, every chunk hits, no service pending             281.6 Gb/s (256 bits a cycle at 1.1 GHz)
+ingress share with service pending                          128 of every 192 cycles, 187.7 Gb/s
+service share with ingress streaming                        64 of every 192 cycles, one third
+load beats of one miss                                      513 (one record beat and 512 parity beats)
+service cycles of one miss                                  513 (one CLEAR and 512 merges)
+flush beats of one eviction                                 513 (512 parity beats and one record beat)
+service cycles of one eviction                              0 to 512 READs beyond the merges, as READs pair
+                                                            with merges into other slices
+service cycles of a miss that causes an eviction            513 to 1,025 (466 ns to 932 ns at 909 ps)
+service windows to serve it under streaming                 9 to 17 (8 or 16 full windows and one cycle)
+sustainable miss share under streaming                      one chunk in 8 (full pairing) to one in 16
+every chunk a miss that evicts                              31.3 to 56.2 Gb/s, before DRAM latency
+=========================================================== ==================================================
+
+A miss that must wait for an eviction holds its first beat until the whole
+flush has been accepted, which is at least 513 cycles plus the flush
+pipeline, and then for its record's round trip through the controller. The
+first beat of a miss with a clean free slot waits only for the record's
+round trip. Service uses every cycle during these waits, because the
+ingress stream is stopped behind the held beat.
+
+Two limits of the planned depths can lower these figures. The flush FIFO has
+eight credits, and a READ's credit returns only after its beat has passed
+the slice, at least one arbiter register, the FIFO and the port register,
+which is about 11 cycles for ``u_slice3``. Flush READs then run at about
+eight in 11 cycles, so an eviction takes about 700 cycles rather than 513.
+The merge rate also depends on the controller resuming load beats as soon
+as ``ld_ready`` rises. The miss cost measured in the ``misses`` testbench
+run replaces the figures of this section, and the sustained rate measured in
+the ``workload`` run is reported against 281.6 Gb/s.
+
+7 Ordering rules
+================
+
+The buffer is a write-back cache of parity chunks, and its ordering rules
+are a main job of the engine. They are:
+
+1. A stripe admits only its next expected version. An update with any other
+   version is accepted at full rate, changes nothing and completes with an
+   error.
+2. A stripe that is not resident takes its next expected version from its
+   version record in DRAM, loaded before its chunk is granted. A flush
+   writes the record back after the stripe's four chunks.
+3. A load of a stripe is issued only after every flush beat of the same
+   stripe has been accepted on the flush port. The DDR5 controller serves a
+   load after every flush beat that it accepted earlier to the same address.
+4. Load data is taken only with the tag of the oldest outstanding request of
+   the current epoch. Every other load beat is discarded.
+5. Two operations on one slot beat that are two cycles apart are served by
+   forwarding in the slice (section 4.4).
+6. No slot is flushed before its chunks are released and its loads fully
+   merged, and no slot is reused before its flush has been accepted.
+7. A CLEAR of a slot precedes every other operation on that slot.
+
+These rules are checked before the sequencer and slice control are written,
+in two Murphi models run by ``make model`` with rumur. The message model
+holds two stripes, one or two slots, two beats a chunk, one slice, the DRAM
+contents and a core reset. The pipeline model holds the directory, the slot
+valid bits and the read-to-write window cycle by cycle, with the stalls and
+the forwarding stated above. Both check the parity data (DRAM and buffer
+equal the XOR of every admitted delta), version order, slot ownership and
+deadlock. The states explored, the counterexamples found and what each model
+leaves out are entered in this section from the model runs, and every
+counterexample becomes a testbench run.
+
+8 Memories and buffer slots
+===========================
+
+The engine holds 33 macros of the ASAP7 platform, each behind a wrapper that
+contains its BIST collar.
+
+===================== ======= ============== ============== ===================================================
+Macro                 Count   Where          Size (um)      Organization
+===================== ======= ============== ============== ===================================================
+``fakeram_256x128``   32      8 a slice      16.72 x 84.0   two banks, each two macros wide (256 bits) by two
+                                                            deep (512 words)
+``fakeram7_64x256``   1       ``u_xor``      33.25 x 46.8   schedule, address {profile, column}, four 64-bit
+                                                            blocks a word
+===================== ======= ============== ============== ===================================================
+
+A bank word address is {slot, beat[6:1]}. The macro's depth select is
+``slot[2]`` and the address inside the macro is {``slot[1:0]``,
+``beat[6:1]``}. Macro ``k`` of a slice is 4 x bank + 2 x depth + half, where
+half 0 holds bits 127:0. The read data of a macro is registered inside it
+and appears 218 ps after the clock edge. Its pins are all on its left edge,
+on M4.
+
+``NUM_SLOTS`` sets the number of open stripes. It is 8, and 4 to 8 is
+accepted after trial synthesis. Slot indexes are three bits wide at every
+value, and slots at or above ``NUM_SLOTS`` are never addressed. The macros
+stay eight a slice at every value, and at ``NUM_SLOTS`` = 4 the depth-1
+macros are unused but still tested by BIST. The buffer holds 8 slots x 4
+parities x 4 KiB = 128 KiB, which is exactly the capacity of the 32 bank
+macros. Each slice keeps one valid bit a beat for each slot, 1,024 flops at
+8 slots, so the slot count moves the slice's size most. Fewer slots mean
+fewer open stripes, not less throughput.
+
+9 Memory BIST
+=============
+
+A BIST run is started over APB while the engine is idle (STATUS.IDLE = 1,
+ENABLE = 0). The top's BIST controller pulses start to a BIST engine in each
+of the five partition instances, counts core cycles, and collects five done
+bits and 33 fail bits, one a macro. Each partition engine runs March C- on
+all of its macros in parallel through the collars at 1.1 GHz. The elements
+are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0),
+which is 10N operations, and the run repeats them with a solid and a
+checkerboard background for 20N. A 256-word macro takes 20 x 256 = 5,120
+cycles and the 64-word schedule macro 1,280, so the slices set the length.
+The start and done handshakes and the compare pipeline add a few tens of
+cycles against the 8,000-cycle budget, which leaves about 2,850 cycles. The
+measured count is read from BIST_CYCLES and comes from the ``bist`` testbench
+run and the gate-level BIST simulation.
+
+The BIST register map is given in the interface specification, section 4.
+BIST overwrites every macro, so afterwards every slot is FREE and software
+reloads the code profiles. The macro models accept an injected stuck bit
+from a package of the testbench, and the ``bist_stuck`` run shows that BIST
+fails exactly the damaged macro.
+
+10 Scan and clock gating
+========================
+
+The engine has 24 scan chains, four in each of the five partition instances
+and four in the top's own logic. The chains are numbered as below, for both
+``scan_in`` and ``scan_out``.
+
+============= ==================
+Chains        Block
+============= ==================
+0 to 3        top's own logic
+4 to 7        ``u_xor``
+8 to 11       ``u_slice0``
+12 to 15      ``u_slice1``
+16 to 19      ``u_slice2``
+20 to 23      ``u_slice3``
+============= ==================
+
+The chains of one block are balanced within 10%. A chain that changes clock
+domain has a lockup latch at the change, and no chain ends on a
+synchronizer's first stage. Scan ports are declared in the RTL of each
+partition, with outputs tied low until insertion. Scan flops are inserted
+after floorplan by an odb script, because the flow's scan replacement does
+not support ASAP7. The chain lengths come from the scan insertion runs, and
+every chain is checked by a scan shift simulation at 100 MHz.
+
+Clock gates are ASAP7 ICG cells behind the ``ece_clock_gate`` wrapper, with
+their test enable driven by ``scan_en``. They gate the wide registers that
+have an enable, such as the held schedule word and the pipeline stages of
+``u_xor``, the slice data registers, the top's bus stages and the flush
+FIFO.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is an L around the DDR5 controller, which owns the northeast
+quarter of the bounding box. Nothing of the engine enters that quarter below
+M8. The figure below shows the placement, with ``x`` to the east and ``y``
+to the north. Every slice has its ports on its south edge.
+
+::
+
+             x = 0   16        86 97              247.5                          495
+     y = 485 +------+----------+--+-----------------+
+             | west |  u_xor   |  |    u_slice0     |      DDR5 controller
+             | strip|          |  |                 |      (northeast quarter)
+             |      |          |  |                 |
+     y = 243 +------+----------+--+-----------------+--------------------------------+
+             |  channel                             |  notch strip, ld_ and fl_ pins |
+     y = 231 +---------------+--+-------------------+----+--+-----------------+------+
+             |   u_slice1    |  |       u_slice2         |  |    u_slice3     |      |
+             |               |  |    (notch corner)      |  | (past the notch)|      |
+             |               |  |                        |  |                 |      |
+     y = 41  +---------------+--+------------------------+--+-----------------+------+
+             | south strip: bus stages, load and flush arbiter, APB, BIST, test pins  |
+     y = 0   +-----------------------------------------------------------------------+
+
+The figure is not to scale. The notch's horizontal edge is at y = 242.5 and
+its vertical edge at x = 247.5.
+
+11.2 Sizes
+----------
+
+Each partition's core area follows from its macro area, its estimated cell
+area at 0.18 um2 a cell, and its utilization target. The estimates below are
+first figures and are replaced by the synthesized areas at RTL freeze, when
+the outline is fixed from them.
+
+============ ================ =============== ============ ================= ============== ==============
+Block        Macro area       Cell area       Target       Core area         Shape          Utilization
+             (um2)            (um2)                        (um2)             (um)
+============ ================ =============== ============ ================= ============== ==============
+slice        11,236           3,600           52%          28,530            150 x 190      52.1%
+XOR          1,556            4,000           46%          12,080            70 x 173       45.9%
+============ ================ =============== ============ ================= ============== ==============
+
+The bounding box is set by two rows. The northwest row holds the west strip
+(15 um), ``u_xor`` (70 um), a channel (12 um at most) and ``u_slice0`` (150
+um), which is 247 um against half of a 495 um box, so that row has 0.5 um to
+spare and a wider slice widens the outline by the same amount. The south
+arm holds the south strip, the slice row and the notch strip, 41 + 190 +
+11.5 = 242.5 um, which is half of a 485 um box. The south arm's width needs
+3 x 150 + 2 x 12 = 474 um and has 21 um to spare. The L covers about
+180,000 um2, of which the five partitions take 126,110 um2. The top's own
+cells, about 2,000 um2, use a small part of the remaining strips, whose
+height is set by the slices and the notch line rather than by the top's
+logic.
+
+The first placement of the partitions is given below as lower-left corners,
+in um.
+
+============== ========== ========== ====================================================
+Instance       x          y          Neighbour and gap
+============== ========== ========== ====================================================
+``u_xor``      16         243        west strip to the west, ``u_slice0`` 11 um east
+``u_slice0``   97         243        against the notch's vertical edge (x = 247.5)
+``u_slice1``   6          41         ``u_xor`` 12 um north
+``u_slice2``   168        41         ``u_slice1`` and ``u_slice3`` 12 um apart
+``u_slice3``   330        41         notch strip 11.5 um north
+============== ========== ========== ====================================================
+
+11.3 Inside a slice
+-------------------
+
+The eight macros stand in four columns of two, flush with the slice's north
+edge, with depth 1 above depth 0. Each bank's two columns face each other
+across a logic channel, the west column mirrored so that both columns' pins
+face the channel. The two inner columns stand back to back. The four columns
+take 66.9 um of the 150 um width, which leaves two logic channels of about
+41.6 um. The macros take 168 um of the 190 um height, which leaves a 22 um
+strip along the south edge for the port logic. Macros are placed on the
+manufacturing grid with room beside their pins for hold buffers.
+
+11.4 Buses and pins
+-------------------
+
+The delta buses leave ``u_xor`` at its south edge. The buses to
+``u_slice1`` to ``u_slice3`` run down on M7 over ``u_slice1`` into the south
+strip and east to each slice's port edge. The bus to ``u_slice0`` runs east
+along the channel under the northwest row. The bus to ``u_slice3`` is the
+longest, about 550 um, and carries the two far-bus stages of section 4.1.
+The flush data of all four slices converges on the arbiter in the south
+strip under ``u_slice2``, and the arbiter's output rises on M7 over
+``u_slice2`` to the flush port registers at the notch corner. Over a
+partition the top routes only on M7, which runs vertically, so buses run
+vertically over partitions or horizontally in the top's own strips. The
+routing load estimated from the bus widths is given below.
+
+=================================== ============== ============== =========================================
+Region                              Wires          Tracks         Content
+=================================== ============== ============== =========================================
+M7 over ``u_slice1``                about 1,050    2,340          three delta buses, slice control, part of
+                                                                  ``u_slice0``'s flush data
+M7 over ``u_slice2``                about 560      2,340          ``u_slice0`` flush data, arbiter output
+channel under the northwest row     about 530      about 770      ``delta0`` and slice 0 control, load
+(M2, M4, M6 in 12 um)                                             data to the hold stage
+notch horizontal edge (M7 pins)     615            3,860          every ``ld_`` and ``fl_`` pin
+=================================== ============== ============== =========================================
+
+The channel under the northwest row is the most loaded region, at about 70%
+of its horizontal tracks before the M2 rails are taken out. The load data
+may instead run through the south strip, with a longer path, if the placed
+top shows congestion there. The congestion report of the first placed top
+replaces these estimates.
+
+The ``ing_`` and ``cpl_`` pins (613) are on the west edge of the northwest
+quadrant, beside the ingress registers. Every ``ld_`` and ``fl_`` pin (615)
+is on the notch's horizontal edge, because ``u_slice0`` covers most of the
+vertical one. The APB, test, clock and reset pins (135) are on the south
+edge.
+
+12 Power
+========
+
+Each partition has a grid of M1 and M2 rails with M5 and M6 straps, and its
+power pins on M6. The top's grid joins the partitions from an M8 and M9 mesh
+through M7. The chip's supply is assumed to reach M9 through VDD and VSS
+bumps at a 50 um pitch for each rail over the outline, each bump a 16 um pad
+over the straps, which is about 75 bumps a rail over the L. Each bump is
+given to sign-off as several source points under its pad.
+
+The 3% static IR-drop limit is shared out between the levels, because their
+drops add.
+
+================= ============ ==========================
+Level             Share        At 0.63 V
+================= ============ ==========================
+each partition    0.5%         3.15 mV
+top               2.5%         15.75 mV
+total             3.0%         18.9 mV
+================= ============ ==========================
+
+Macro power is taken from the macros' Liberty at the workload's activity.
+At 1.1 GHz each macro draws about 3.09 mW, from a clock pin energy of 1.345
+pJ on each edge and 0.13 mW of leakage. That meets the estimate of 3.0 mW for
+the 256x128 macro and exceeds the 2.0 mW estimate for the 64x256. The 33
+macros draw about 102 mW, 24.7 mW in each slice. No macro figure is added on
+top of the Liberty power, because sign-off would count it twice. The logic
+power and the static IR drop of each level come from sign-off's power and IR
+checks, with the activity of the ``workload`` testbench run.
+
+13 Timing budgets
+=================
+
+13.1 Ports
+----------
+
+Every partition port is registered inside the partition. A partition input
+has at most 30% of the period from its pin to its first register, and an
+output at most 30% from its last register to its pin, which leaves at least
+40% for the top's wire between them. The budgets in picoseconds are given
+below for the 909 ps period.
+
+================================================ ============ =====================================================
+Path                                             Budget       Derivation
+================================================ ============ =====================================================
+partition input, pin to first register           272.7 ps     30% of 909 ps
+partition output, last register to pin           272.7 ps     30% of 909 ps
+top wire between two partitions                  363.6 ps     the remaining 40%
+external delay set in a partition's sign-off     636.3 ps     70% of 909 ps, on every partition data port
+partition path after uncertainty                 245.7 ps     272.7 ps less 27 ps
+``ing_`` and ``cpl_`` inside the top             499 ps       909 ps less 410 ps, 472 ps after uncertainty
+``ld_`` and ``fl_`` inside the top               544 ps       909 ps less 365 ps, 517 ps after uncertainty
+``apb_`` inside the top                          5.5 ns       10 ns less 4.5 ns, on ``pclk``
+================================================ ============ =====================================================
+
+Each partition's own check charges the 27 ps uncertainty inside its share,
+so a flat path through two partitions has 27 ps more than its budgets need.
+The partition budgets count from the partition's clock pin, so the insertion
+delay to the port registers is inside the partition's share, and sign-off
+checks the skew at port registers. Hold at partition ports is not budgeted.
+It is closed on the flat design with extracted parasitics of both levels at
+SS and FF, where the clock arrival at both ends is known. The flat timing
+run, by the project's own script, reports these paths.
+
+13.2 Memory paths
+-----------------
+
+A macro read appears 218 ps after the clock edge, 240 ps with the 10% SRAM
+OCV. In a slice, the path from the macro to the old parity register also
+holds the collar, the depth mux, the valid-bit mask and the forwarding mux,
+and it has 642 ps for them after the 27 ps uncertainty. In ``u_xor`` the
+path from the schedule macro passes the held-word mux, the AND with the
+delta and three levels of XOR tree, with each word bit fanning out to 32 AND
+gates, within the same 642 ps. These paths close with the collars in place
+and no exception.
+
+Every macro input has a Liberty setup and hold of 50 ps. The 33 macros have
+about 4,680 data, address and enable inputs, so five hold buffers an input
+would add about 23,000 cells. At FF the driving flop's clock-to-output is
+about 34 ps, so with the 10 ps hold uncertainty a direct connection is about
+26 ps short. The slice's clock plan therefore brings the macros' clock about
+30 ps early against the registers that drive them. That covers the hold with
+no buffers, adds 30 ps to the read paths and costs 30 ps of setup on the
+paths into the macros, which leaves them about 800 ps. The hold buffer count
+and the FF hold slack at the macro pins are taken from the run record of the
+first routed slice.
+
+14 Layers and cell mix
+======================
+
+The layers of each level are given below.
+
+============ ============== ==================================================================
+Level        Layers         Use
+============ ============== ==================================================================
+partitions   M1 to M6       signals, M1 and M2 power rails, M5 and M6 straps, power pins on M6
+top          M1 to M7       signals, M7 joins the partition grids to the mesh above
+mesh         M8 and M9      power only, the only engine layers allowed over the controller's
+                            quarter
+============ ============== ==================================================================
+
+SLVT cells are at most 35% of the cells at each level, which is about 7,000
+cells of a slice, 8,050 of ``u_xor`` and 3,850 of the top's own logic at the
+estimated counts. The SLVT share of each level is measured by the project's
+own check on the routed database.

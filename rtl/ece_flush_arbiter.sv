@@ -1,0 +1,204 @@
+// ============================================================================
+// ece_flush_arbiter.sv
+// Slice read buses, flush FIFO and flush port
+// ============================================================================
+
+module ece_flush_arbiter (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic [27:0]   parity_base,
+  input  logic [34:0]   record_base,
+
+  input  logic          flush_start,
+  input  logic [23:0]   flush_stripe,
+  input  logic [15:0]   flush_version,
+  output logic          credit_return,
+  output logic          flush_done,
+
+  input  logic [3:0]    rd_valid,
+  input  logic [1023:0] rd_data,
+
+  output logic          fl_valid,
+  input  logic          fl_ready,
+  output logic [39:0]   fl_addr,
+  output logic          fl_last,
+  output logic [255:0]  fl_data
+);
+
+  localparam int DEPTH = 8;
+
+  // ----------------------------------------------------------------------------
+  // Flush progress
+  // ----------------------------------------------------------------------------
+
+  logic [23:0] stripe;
+  logic [15:0] version;
+  logic [9:0]  beats_read;
+  logic        record_sent;
+  logic        record_now;
+  logic        capture_valid;
+  logic        capture_last;
+  logic [3:0]  count;
+  logic        pop;
+
+  // The record beat follows the 512th parity beat through the capture
+  // register. The read credits do not cover its FIFO entry, so it waits here
+  // until the entry is free.
+  assign record_now = beats_read[9] && !record_sent && ((count + {3'b0, capture_valid}) != 4'(DEPTH));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_read  <= '0;
+      record_sent <= 1'b0;
+    end else if (flush_start) begin
+      beats_read  <= '0;
+      record_sent <= 1'b0;
+    end else begin
+      beats_read  <= beats_read + {9'b0, |rd_valid};
+      record_sent <= record_sent || record_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_start) begin
+      stripe  <= flush_stripe;
+      version <= flush_version;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Read bus capture
+  // ----------------------------------------------------------------------------
+
+  // The sequencer issues one read a cycle and the far slices answer later, so
+  // at most one bus is valid in a cycle and beats arrive in issue order. No
+  // bus is valid while the record is captured.
+  logic [255:0] bus_select;
+  logic [255:0] capture_data;
+  logic         capture_clk;
+
+  always_comb begin
+    bus_select = {240'b0, version & {16{record_now}}};
+    for (int p = 0; p < 4; p++) begin
+      bus_select = bus_select | (rd_data[256*p +: 256] & {256{rd_valid[p]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= (|rd_valid) || record_now;
+    end
+  end
+
+  ece_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      ((|rd_valid) || record_now),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_data <= bus_select;
+    capture_last <= record_now;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Flush FIFO
+  // ----------------------------------------------------------------------------
+
+  logic [255:0] entry_data [DEPTH];
+  logic         entry_last [DEPTH];
+  logic [2:0]   write_pointer;
+  logic [2:0]   read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      write_pointer <= write_pointer + {2'b0, capture_valid};
+      read_pointer  <= read_pointer + {2'b0, pop};
+      count         <= count + {3'b0, capture_valid} - {3'b0, pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ece_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (capture_valid && (write_pointer == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] data;
+    logic         last;
+
+    always_ff @(posedge entry_clk) begin
+      data <= capture_data;
+      last <= capture_last;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_last[entry] = last;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Flush port
+  // ----------------------------------------------------------------------------
+
+  logic        valid_q;
+  logic        port_load;
+  logic        head_last;
+  logic [8:0]  beat_index;
+  logic [27:0] parity_sum;
+  logic [34:0] record_sum;
+  logic        port_clk;
+
+  assign port_load  = !valid_q || fl_ready;
+  assign pop        = port_load && (count != 4'd0);
+  assign head_last  = entry_last[read_pointer];
+  assign parity_sum = parity_base + {2'b0, stripe, beat_index[8:7]};
+  assign record_sum = record_base + {11'b0, stripe};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q       <= 1'b0;
+      beat_index    <= '0;
+      credit_return <= 1'b0;
+      flush_done    <= 1'b0;
+    end else begin
+      if (port_load) begin
+        valid_q <= (count != 4'd0);
+      end
+      if (flush_start) begin
+        beat_index <= '0;
+      end else if (pop && !head_last) begin
+        beat_index <= beat_index + 9'd1;
+      end
+      credit_return <= pop && !head_last;
+      flush_done    <= fl_valid && fl_ready && fl_last;
+    end
+  end
+
+  ece_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    fl_data <= entry_data[read_pointer];
+    fl_last <= head_last;
+    fl_addr <= head_last ? {record_sum, 5'b0} : {parity_sum, beat_index[6:0], 5'b0};
+  end
+
+  assign fl_valid = valid_q && rst_n;
+
+endmodule

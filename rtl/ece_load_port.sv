@@ -1,0 +1,288 @@
+// ============================================================================
+// ece_load_port.sv
+// Load requests, load data acceptance and merge buffer
+// ============================================================================
+
+module ece_load_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic [1:0]   cfg_epoch,
+  input  logic [27:0]  parity_base,
+  input  logic [34:0]  record_base,
+
+  input  logic         alloc_valid,
+  input  logic [2:0]   alloc_slot,
+  input  logic [23:0]  alloc_stripe,
+
+  output logic         ld_req_valid,
+  input  logic         ld_req_ready,
+  output logic [39:0]  ld_req_addr,
+  output logic [7:0]   ld_req_tag,
+
+  input  logic         ld_valid,
+  output logic         ld_ready,
+  input  logic [7:0]   ld_tag,
+  input  logic [255:0] ld_data,
+
+  output logic         merge_valid,
+  output logic [255:0] merge_data,
+  output logic [2:0]   merge_slot,
+  output logic [2:0]   merge_kind,
+  output logic [6:0]   merge_beat,
+  output logic         merge_last,
+  input  logic         merge_pop
+);
+
+  localparam int          QUEUE_DEPTH  = 2;
+  localparam int          OUTSTANDING  = 8;
+  localparam int          MERGE_DEPTH  = 2;
+  localparam logic [2:0]  KIND_RECORD  = 3'd4;
+
+  // ----------------------------------------------------------------------------
+  // Allocation queue
+  // ----------------------------------------------------------------------------
+
+  // A slot is allocated only after the previous miss has its version record,
+  // so at most two allocations wait for their requests.
+  logic [2:0]  queue_slot   [QUEUE_DEPTH];
+  logic [23:0] queue_stripe [QUEUE_DEPTH];
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
+  logic [2:0]  request_step;
+  logic [2:0]  request_kind;
+  logic        queue_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write <= 1'b0;
+      queue_read  <= 1'b0;
+      queue_count <= '0;
+    end else begin
+      queue_write <= queue_write ^ alloc_valid;
+      queue_read  <= queue_read ^ queue_pop;
+      queue_count <= queue_count + {1'b0, alloc_valid} - {1'b0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      queue_slot[queue_write]   <= alloc_slot;
+      queue_stripe[queue_write] <= alloc_stripe;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Request issue
+  // ----------------------------------------------------------------------------
+
+  // Each allocation issues the record first, then parity 0 to 3.
+  logic        request_valid_q;
+  logic        request_advance;
+  logic        issue;
+  logic [3:0]  outstanding_count;
+  logic [27:0] parity_sum;
+  logic [34:0] record_sum;
+  logic [23:0] issue_stripe;
+  logic [2:0]  issue_slot;
+
+  assign issue_slot      = queue_slot[queue_read];
+  assign issue_stripe    = queue_stripe[queue_read];
+  assign request_kind    = (request_step == 3'd0) ? KIND_RECORD : request_step - 3'd1;
+  assign request_advance = !request_valid_q || ld_req_ready;
+  assign issue           = request_advance && (queue_count != 2'd0) && (outstanding_count != 4'(OUTSTANDING));
+  assign queue_pop       = issue && (request_step == 3'd4);
+  assign parity_sum      = parity_base + {2'b0, issue_stripe, request_kind[1:0]};
+  assign record_sum      = record_base + {11'b0, issue_stripe};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      request_step    <= '0;
+    end else begin
+      if (request_advance) begin
+        request_valid_q <= issue;
+      end
+      if (issue) begin
+        request_step <= queue_pop ? 3'd0 : request_step + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      ld_req_tag  <= {cfg_epoch, issue_slot, request_kind};
+      ld_req_addr <= (request_kind == KIND_RECORD) ? {record_sum, 5'b0} : {parity_sum, 12'b0};
+    end
+  end
+
+  assign ld_req_valid = request_valid_q && rst_n;
+
+  // ----------------------------------------------------------------------------
+  // Outstanding requests
+  // ----------------------------------------------------------------------------
+
+  // The controller answers in request order, so the list is a FIFO and only
+  // its head can match a load beat.
+  logic [2:0] pending_slot [OUTSTANDING];
+  logic [2:0] pending_kind [OUTSTANDING];
+  logic [2:0] pending_write;
+  logic [2:0] pending_read;
+  logic [6:0] pending_beat;
+  logic       retire;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_write     <= '0;
+      pending_read      <= '0;
+      outstanding_count <= '0;
+    end else begin
+      pending_write     <= pending_write + {2'b0, issue};
+      pending_read      <= pending_read + {2'b0, retire};
+      outstanding_count <= outstanding_count + {3'b0, issue} - {3'b0, retire};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      pending_slot[pending_write] <= issue_slot;
+      pending_kind[pending_write] <= request_kind;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Load data port
+  // ----------------------------------------------------------------------------
+
+  logic         port_valid;
+  logic [7:0]   port_tag;
+  logic [255:0] port_data;
+  logic         port_clk;
+  logic         ready_q;
+  logic         port_valid_next;
+  logic         match;
+  logic         move;
+  logic         take;
+  logic [1:0]   credit;
+  logic [1:0]   credit_next;
+  logic         pop_q;
+  logic [2:0]   head_slot;
+  logic [2:0]   head_kind;
+
+  assign head_slot = pending_slot[pending_read];
+  assign head_kind = pending_kind[pending_read];
+
+  // A beat that does not carry the head's tag leaves the port without a
+  // credit. A matching beat waits in the port register for a credit.
+  assign match           = port_valid && (outstanding_count != 4'd0) && (port_tag == {cfg_epoch, head_slot, head_kind});
+  assign move            = port_valid && (!match || (credit != 2'd0));
+  assign take            = move && match;
+  assign retire          = take && ((head_kind == KIND_RECORD) || (pending_beat == 7'd127));
+  assign port_valid_next = (ld_valid && ld_ready) || (port_valid && !move);
+  assign credit_next     = credit - {1'b0, take} + {1'b0, pop_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid   <= 1'b0;
+      ready_q      <= 1'b0;
+      credit       <= 2'(MERGE_DEPTH);
+      pop_q        <= 1'b0;
+      pending_beat <= '0;
+    end else begin
+      port_valid <= port_valid_next;
+      ready_q    <= !port_valid_next || (credit_next != 2'd0);
+      credit     <= credit_next;
+      pop_q      <= merge_pop;
+      if (take) begin
+        pending_beat <= retire ? 7'd0 : pending_beat + 7'd1;
+      end
+    end
+  end
+
+  // The port register is free in every cycle in which ld_ready is high.
+  ece_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (ready_q),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_tag  <= ld_tag;
+    port_data <= ld_data;
+  end
+
+  assign ld_ready = ready_q && rst_n;
+
+  // ----------------------------------------------------------------------------
+  // Merge buffer
+  // ----------------------------------------------------------------------------
+
+  // The entries sit beside the hold stage and are the one transport register
+  // between the load port and the hold stage. A credit returns to the port
+  // one cycle after its pop, which keeps the pop off the long wire.
+  logic [255:0] entry_data [MERGE_DEPTH];
+  logic [2:0]   entry_slot [MERGE_DEPTH];
+  logic [2:0]   entry_kind [MERGE_DEPTH];
+  logic [6:0]   entry_beat [MERGE_DEPTH];
+  logic         entry_last [MERGE_DEPTH];
+  logic         merge_write;
+  logic         merge_read;
+  logic [1:0]   merge_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      merge_write <= '0;
+      merge_read  <= '0;
+      merge_count <= '0;
+    end else begin
+      if (take) begin
+        merge_write <= !merge_write;
+      end
+      if (merge_pop) begin
+        merge_read <= !merge_read;
+      end
+      merge_count <= merge_count + {1'b0, take} - {1'b0, merge_pop};
+    end
+  end
+
+  for (genvar entry = 0; entry < MERGE_DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    ece_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (take && (merge_write == 1'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [255:0] data;
+    logic [2:0]   slot;
+    logic [2:0]   kind;
+    logic [6:0]   beat;
+    logic         last;
+
+    always_ff @(posedge entry_clk) begin
+      data <= port_data;
+      slot <= head_slot;
+      kind <= head_kind;
+      beat <= pending_beat;
+      last <= retire;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_slot[entry] = slot;
+    assign entry_kind[entry] = kind;
+    assign entry_beat[entry] = beat;
+    assign entry_last[entry] = last;
+  end
+
+  assign merge_valid = (merge_count != 2'd0);
+  assign merge_data  = entry_data[merge_read];
+  assign merge_slot  = entry_slot[merge_read];
+  assign merge_kind  = entry_kind[merge_read];
+  assign merge_beat  = entry_beat[merge_read];
+  assign merge_last  = entry_last[merge_read];
+
+endmodule
