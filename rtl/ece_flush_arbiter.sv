@@ -159,6 +159,7 @@ module ece_flush_arbiter (
   logic [27:0] parity_sum;
   logic [34:0] record_sum;
   logic        port_clk;
+  logic        last_q;
 
   assign port_load  = !valid_q || fl_ready;
   assign pop        = port_load && (count != 4'd0);
@@ -195,10 +196,12 @@ module ece_flush_arbiter (
 
   always_ff @(posedge port_clk) begin
     fl_data <= entry_data[read_pointer];
-    fl_last <= head_last;
+    last_q  <= head_last;
     fl_addr <= head_last ? {record_sum, 5'b0} : {parity_sum, beat_index[6:0], 5'b0};
   end
 
+  // fl_last has no reset of its own, so it is qualified by the valid flop
   assign fl_valid = valid_q && rst_n;
+  assign fl_last  = last_q && valid_q;
 
 endmodule
