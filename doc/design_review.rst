@@ -28,7 +28,7 @@ plusarg) or the flow run that covers each one.
      - high
      - The hold stage keeps a first beat until a clean free slot is granted,
        and eviction starts as soon as no clean free slot remains.
-     - ``+test=misses``, pipeline model
+     - ``+test=evict``, pipeline model
    * - O2
      - Version v + 1 arrived at cycle 128 right after v, but the next version
        was released only at cycle 138, so it was refused or held 10 cycles a
@@ -43,14 +43,14 @@ plusarg) or the flow run that covers each one.
      - medium
      - The rate is stated for windows in which every chunk hits, and the
        specification states the service window and the cost of a miss.
-     - ``+test=misses``, ``+test=workload``
+     - ``+test=evict``, ``+test=workload``
    * - O4
      - After v5 completed and its stripe was evicted, a replay of v5 reopened
        the stripe at v5 and applied the delta twice.
      - high
      - Each stripe has a version record in DRAM, loaded before a missed chunk
        is granted and written back at the end of its flush.
-     - ``+test=misses``
+     - ``+test=evict``
    * - O5
      - A chunk started in an odd cycle delayed the operation but not the data,
        so old parity beat 0 met beat 1's delta.
@@ -66,7 +66,7 @@ plusarg) or the flow run that covers each one.
      - Load tags carry an epoch and stale beats are discarded, every flush
        beat has its own address, ingress drops beats until ``ing_first``, and
        the specification lists what a core reset loses.
-     - ``+test=reset_core``
+     - ``+test=core_reset``
    * - L2
      - In the first cycle after a core reset or a BIST run ``ing_ready`` rose,
        and a chunk used the reset base address or the March background as its
@@ -74,7 +74,7 @@ plusarg) or the flow run that covers each one.
      - high
      - ENABLE resets to 0 and is cleared by a BIST start, and no chunk is
        granted until software sets it.
-     - ``+test=reset_core``, ``+test=bist``
+     - ``+test=core_reset``, ``+test=bist``
    * - L3
      - With asynchronous assertion, ``ing_ready`` stayed high on the edge at
        which the ingress register was cleared, so a beat was accepted and
@@ -82,7 +82,7 @@ plusarg) or the flow run that covers each one.
      - medium
      - Each reset is synchronized for assertion and release, and every ready
        or valid output is forced low by its domain's synchronized reset.
-     - ``+test=reset_core``, ``+test=reset_apb``
+     - ``+test=core_reset``, ``+test=apb_reset``
    * - B1
      - The descriptor reached ``u_xor``'s input register at the end of cycle
        2, so the schedule word came 240 ps into cycle 4, one cycle after its
@@ -156,7 +156,7 @@ was reviewed again. The cases found are listed below.
      - A first beat waits while its stripe's slot is being flushed and then
        proceeds as a miss, and no flush starts while a granted chunk of its
        stripe is unreleased.
-     - ``+test=flush_hit``
+     - ``+test=evict``
    * - R3
      - Dirty slots were flushed only when a miss needed a slot, so software
        could not reach the idle state that BIST needs, and a run either never
@@ -164,7 +164,7 @@ was reviewed again. The cases found are listed below.
      - medium
      - CTRL.DRAIN flushes every dirty slot and frees every slot, STATUS.IDLE
        reports the result, and a BIST start is refused unless IDLE is 1.
-     - ``+test=drain``
+     - ``+test=bist``
    * - R4
      - With ``cpl_ready`` held low, a released chunk had no room for its
        completion, so the completion was lost or the release and the flush
@@ -172,7 +172,7 @@ was reviewed again. The cases found are listed below.
      - medium
      - Four completion entries are reserved at the grant or drop decision, and
        a first beat waits while none is free.
-     - ``+test=cpl_stall``
+     - ``+test=rewrite``
    * - R5
      - The load tag epoch was a counter cleared by the core reset, so the
        first requests after a reset carried the epoch of the beats still
@@ -180,7 +180,7 @@ was reviewed again. The cases found are listed below.
      - high
      - EPOCH is a core register that software writes with a new value after
        every core reset, before it sets ENABLE.
-     - ``+test=epoch``
+     - ``+test=core_reset``
 
 3 Runs that cover the review
 ============================

@@ -1,0 +1,40 @@
+# ============================================================================
+# ece_top.toml
+# Sign-off configuration of ece_top
+# ============================================================================
+
+include = "signoff/ece_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/ece_top/synth/synth.v"
+odb   = "build/ece_top/final/final.odb"
+gds   = "build/ece_top/final/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ece_top_func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/ece_top_bist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc  = ["constraints/ece_top_scan_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]

@@ -1,0 +1,1336 @@
+// ============================================================================
+// ece_tb.sv
+// Self-checking top-level testbench of ece_top
+// ============================================================================
+
+module ece_tb;
+  import ece_tb_ref_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Register offsets
+  // --------------------------------------------------------------------------
+
+  localparam bit [11:0] REG_ID          = 12'h000;
+  localparam bit [11:0] REG_CTRL        = 12'h004;
+  localparam bit [11:0] REG_STATUS      = 12'h008;
+  localparam bit [11:0] REG_EPOCH       = 12'h00C;
+  localparam bit [11:0] REG_PBASE_LO    = 12'h010;
+  localparam bit [11:0] REG_PBASE_HI    = 12'h014;
+  localparam bit [11:0] REG_RBASE_LO    = 12'h018;
+  localparam bit [11:0] REG_RBASE_HI    = 12'h01C;
+  localparam bit [11:0] REG_SCHED_ADDR  = 12'h020;
+  localparam bit [11:0] REG_SCHED_DATA  = 12'h040;
+  localparam bit [11:0] REG_BIST_CTRL   = 12'h080;
+  localparam bit [11:0] REG_BIST_STATUS = 12'h084;
+  localparam bit [11:0] REG_BIST_FAIL0  = 12'h088;
+  localparam bit [11:0] REG_BIST_FAIL1  = 12'h08C;
+  localparam bit [11:0] REG_BIST_CYCLES = 12'h090;
+
+  localparam addr_t RUN_PARITY_BASE = 40'hC5_4321_0000;
+  localparam addr_t RUN_RECORD_BASE = 40'h3A_BCDE_F0E0;
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  real  period_ns = 0.909;
+  logic clk       = 1'b0;
+  logic pclk      = 1'b0;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    #0.2;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // pclk is 100 MHz with an offset that drifts against clk
+  initial begin
+    #1.37;
+    forever begin
+      #5.0;
+      pclk = ~pclk;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets and the bench's view of their synchronizers
+  // --------------------------------------------------------------------------
+
+  logic rst_n   = 1'b0;
+  logic presetn = 1'b0;
+
+  // Ports are judged only once a reset has acted, since the design's
+  // synchronizers start from unknown values
+  logic core_sync1 = 1'b1;
+  logic core_sync2 = 1'b1;
+  logic apb_sync1  = 1'b1;
+  logic apb_sync2  = 1'b1;
+  logic core_armed = 1'b0;
+  logic apb_armed  = 1'b0;
+
+  always @(posedge clk) begin
+    core_sync1 <= rst_n;
+    core_sync2 <= core_sync1;
+    if (!core_sync2)
+      core_armed <= 1'b1;
+  end
+
+  always @(posedge pclk) begin
+    apb_sync1 <= presetn;
+    apb_sync2 <= apb_sync1;
+    if (!apb_sync2)
+      apb_armed <= 1'b1;
+  end
+
+  wire core_in_reset = !core_sync2;
+  wire apb_in_reset  = !apb_sync2;
+
+  // The reference forgets what a core reset loses once the reset has acted
+  int core_resets_seen = 0;
+  bit core_reset_noted = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_armed && core_in_reset && !core_reset_noted) begin
+      core_reset();
+      core_resets_seen++;
+      core_reset_noted = 1'b1;
+    end
+    if (!core_in_reset)
+      core_reset_noted = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Design and bench models
+  // --------------------------------------------------------------------------
+
+  logic         ing_valid;
+  logic         ing_ready;
+  logic         ing_first;
+  logic [63:0]  ing_desc;
+  logic [255:0] ing_old;
+  logic [255:0] ing_new;
+  logic         cpl_valid;
+  logic         cpl_ready;
+  logic [31:0]  cpl_data;
+  logic         ld_req_valid;
+  logic         ld_req_ready;
+  logic [39:0]  ld_req_addr;
+  logic [7:0]   ld_req_tag;
+  logic         ld_valid;
+  logic         ld_ready;
+  logic [7:0]   ld_tag;
+  logic [255:0] ld_data;
+  logic         fl_valid;
+  logic         fl_ready;
+  logic [39:0]  fl_addr;
+  logic         fl_last;
+  logic [255:0] fl_data;
+  logic         apb_sel;
+  logic         apb_enable;
+  logic         apb_write;
+  logic [11:0]  apb_addr;
+  logic [31:0]  apb_wdata;
+  logic [31:0]  apb_rdata;
+  logic         apb_ready;
+  logic         apb_slverr;
+  logic [23:0]  scan_out;
+
+  ece_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    .ing_valid    (ing_valid),
+    .ing_ready    (ing_ready),
+    .ing_first    (ing_first),
+    .ing_desc     (ing_desc),
+    .ing_old      (ing_old),
+    .ing_new      (ing_new),
+    .cpl_valid    (cpl_valid),
+    .cpl_ready    (cpl_ready),
+    .cpl_data     (cpl_data),
+    .ld_req_valid (ld_req_valid),
+    .ld_req_ready (ld_req_ready),
+    .ld_req_addr  (ld_req_addr),
+    .ld_req_tag   (ld_req_tag),
+    .ld_valid     (ld_valid),
+    .ld_ready     (ld_ready),
+    .ld_tag       (ld_tag),
+    .ld_data      (ld_data),
+    .fl_valid     (fl_valid),
+    .fl_ready     (fl_ready),
+    .fl_addr      (fl_addr),
+    .fl_last      (fl_last),
+    .fl_data      (fl_data),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_addr     (apb_addr),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (24'b0),
+    .scan_out     (scan_out)
+  );
+
+  ece_tb_host u_host (
+    .clk           (clk),
+    .core_armed    (core_armed),
+    .core_in_reset (core_in_reset),
+    .ing_valid     (ing_valid),
+    .ing_ready     (ing_ready),
+    .ing_first     (ing_first),
+    .ing_desc      (ing_desc),
+    .ing_old       (ing_old),
+    .ing_new       (ing_new),
+    .cpl_valid     (cpl_valid),
+    .cpl_ready     (cpl_ready),
+    .cpl_data      (cpl_data)
+  );
+
+  ece_tb_ddr u_ddr (
+    .clk           (clk),
+    .core_armed    (core_armed),
+    .core_in_reset (core_in_reset),
+    .ld_req_valid  (ld_req_valid),
+    .ld_req_ready  (ld_req_ready),
+    .ld_req_addr   (ld_req_addr),
+    .ld_req_tag    (ld_req_tag),
+    .ld_valid      (ld_valid),
+    .ld_ready      (ld_ready),
+    .ld_tag        (ld_tag),
+    .ld_data       (ld_data),
+    .fl_valid      (fl_valid),
+    .fl_ready      (fl_ready),
+    .fl_addr       (fl_addr),
+    .fl_last       (fl_last),
+    .fl_data       (fl_data)
+  );
+
+  ece_tb_apb u_apb (
+    .pclk         (pclk),
+    .apb_armed    (apb_armed),
+    .apb_in_reset (apb_in_reset),
+    .apb_sel      (apb_sel),
+    .apb_enable   (apb_enable),
+    .apb_write    (apb_write),
+    .apb_addr     (apb_addr),
+    .apb_wdata    (apb_wdata),
+    .apb_rdata    (apb_rdata),
+    .apb_ready    (apb_ready),
+    .apb_slverr   (apb_slverr)
+  );
+
+  // --------------------------------------------------------------------------
+  // Register access
+  // --------------------------------------------------------------------------
+
+  task automatic apb_do(input bit write, input bit [11:0] addr, input bit [31:0] wdata, input bit refused,
+                        input bit compare, input bit [31:0] want, input bit [31:0] mask, input string what);
+    int ticket;
+    ticket = u_apb.post(write, addr, wdata, refused, compare, want, mask, what);
+    wait (u_apb.served >= ticket);
+  endtask
+
+  task automatic wr(input bit [11:0] addr, input bit [31:0] data);
+    apb_do(1'b1, addr, data, 1'b0, 1'b0, '0, '0, "register write");
+  endtask
+
+  task automatic wr_refused(input bit [11:0] addr, input bit [31:0] data, input string why);
+    apb_do(1'b1, addr, data, 1'b1, 1'b0, '0, '0, why);
+  endtask
+
+  task automatic rd(input bit [11:0] addr, output bit [31:0] data);
+    apb_do(1'b0, addr, '0, 1'b0, 1'b0, '0, '0, "register read");
+    data = u_apb.last_rdata;
+  endtask
+
+  task automatic rd_refused(input bit [11:0] addr, input string why);
+    apb_do(1'b0, addr, '0, 1'b1, 1'b0, '0, '0, why);
+  endtask
+
+  task automatic rd_expect(input bit [11:0] addr, input bit [31:0] want, input bit [31:0] mask, input string what);
+    apb_do(1'b0, addr, '0, 1'b0, 1'b1, want, mask, what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Software steps
+  // --------------------------------------------------------------------------
+
+  beat_t sched_word[64];
+  bit    sched_made[64];
+
+  task automatic configure(input bit [1:0] new_epoch);
+    parity_base = RUN_PARITY_BASE;
+    record_base = RUN_RECORD_BASE;
+    wr(REG_PBASE_LO, RUN_PARITY_BASE[31:0] | 32'h0000_0ABC);
+    wr(REG_PBASE_HI, {24'hA5_5A5A, RUN_PARITY_BASE[39:32]});
+    wr(REG_RBASE_LO, RUN_RECORD_BASE[31:0] | 32'h0000_0011);
+    wr(REG_RBASE_HI, {24'h5A_A5A5, RUN_RECORD_BASE[39:32]});
+    wr(REG_EPOCH, {30'h2AAA_AAAA, new_epoch});
+    epoch = new_epoch;
+    rd_expect(REG_PBASE_LO, RUN_PARITY_BASE[31:0], 32'hFFFF_FFFF, "PARITY_BASE_LO");
+    rd_expect(REG_PBASE_HI, {24'h0, RUN_PARITY_BASE[39:32]}, 32'h0000_00FF, "PARITY_BASE_HI");
+    rd_expect(REG_RBASE_LO, RUN_RECORD_BASE[31:0], 32'hFFFF_FFFF, "RECORD_BASE_LO");
+    rd_expect(REG_RBASE_HI, {24'h0, RUN_RECORD_BASE[39:32]}, 32'h0000_00FF, "RECORD_BASE_HI");
+    rd_expect(REG_EPOCH, {30'h0, new_epoch}, 32'h0000_0003, "EPOCH");
+  endtask
+
+  task automatic load_entry(input int entry);
+    if (!sched_made[entry]) begin
+      sched_word[entry] = pattern({$urandom, $urandom});
+      sched_made[entry] = 1'b1;
+    end
+    wr(REG_SCHED_ADDR, 32'(entry));
+    for (int k = 0; k < 8; k++)
+      wr(REG_SCHED_DATA + 12'(4 * k), sched_word[entry][32*k +: 32]);
+    sched[entry]        = sched_word[entry];
+    sched_loaded[entry] = 1'b1;
+  endtask
+
+  task automatic load_entries(input int entries[$]);
+    foreach (entries[i])
+      load_entry(entries[i]);
+  endtask
+
+  // Enable with a beat already waiting: the beat is refused until ENABLE is
+  // set, and taken before the enabling write is answered.
+  task automatic enable_with_waiting_beat(input string after);
+    realtime accepted_at;
+    check(!u_host.idle(), $sformatf("%s: no beat was waiting for ENABLE", after));
+    check(u_host.accepted == u_host.mark_count, $sformatf("%s: %0d beats accepted before ENABLE was set", after, u_host.accepted - u_host.mark_count));
+    wr(REG_CTRL, 32'h1);
+    repeat (2) @(posedge clk);
+    accepted_at = u_host.mark_accept_time;
+    check(u_host.accepted > u_host.mark_count, $sformatf("%s: no beat accepted after ENABLE was set", after));
+    check(accepted_at > u_apb.setup_time && accepted_at <= u_apb.done_time,
+          $sformatf("%s: first beat accepted at %0.3f ns, outside the ENABLE write (%0.3f to %0.3f ns)", after, accepted_at, u_apb.setup_time, u_apb.done_time));
+    $display("NOTE %s: first beat accepted %0.1f core cycles after the ENABLE write's access phase began", after, (accepted_at - u_apb.access_time) / period_ns);
+  endtask
+
+  task automatic read_status(output bit [31:0] status);
+    rd(REG_STATUS, status);
+  endtask
+
+  task automatic wait_idle_status(input int limit_us, input string what);
+    bit [31:0] status;
+    realtime   give_up;
+    give_up = $realtime + limit_us * 1000.0;
+    forever begin
+      read_status(status);
+      if (status[0] && !status[1])
+        break;
+      if ($realtime > give_up) begin
+        fail($sformatf("%s: STATUS %08h did not reach IDLE", what, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_completions(input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (expected.size() > 0 && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(expected.size() == 0, $sformatf("%s: %0d completions missing", what, expected.size()));
+  endtask
+
+  task automatic wait_host(input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while (!u_host.idle() && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(u_host.idle(), $sformatf("%s: host still has %0d beats after %0d cycles", what, u_host.queue.size(), limit_cycles));
+  endtask
+
+  // Loads returned and merged, so no service work is pending
+  task automatic wait_loads(input int limit_cycles, input string what);
+    int waited;
+    waited = 0;
+    while ((u_ddr.pending_beats() > 0 || u_ddr.outstanding > 0) && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    check(u_ddr.pending_beats() == 0, $sformatf("%s: %0d load beats not taken", what, u_ddr.pending_beats()));
+    repeat (80) @(posedge clk);
+  endtask
+
+  // A drain that has a dirty slot to flush is seen running
+  task automatic drain(input string what, input bit busy = 1'b1);
+    bit [31:0] status;
+    wr(REG_CTRL, 32'h2);
+    if (busy) begin
+      read_status(status);
+      check(status[1] && !status[0], $sformatf("%s: STATUS %08h during a drain with dirty stripes", what, status));
+      rd_expect(REG_CTRL, 32'h2, 32'h3, $sformatf("%s: CTRL during the drain", what));
+    end
+    wait_idle_status(200, what);
+    wait_completions(2000, what);
+    read_status(status);
+    check(status[0] && status[11:8] == 4'd0 && !status[1] && !status[2], $sformatf("%s: STATUS %08h after the drain", what, status));
+    rd_expect(REG_CTRL, 32'h0, 32'h3, $sformatf("%s: CTRL after the drain", what));
+    check(u_ddr.flush_stripe < 0, $sformatf("%s: a flush is still open", what));
+    idle_reached();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Stripes and chunks
+  // --------------------------------------------------------------------------
+
+  bit        stripe_taken[int];
+  int        chunks_queued = 0;
+  bit [15:0] tag_next      = 16'h0001;
+
+  // Stripe numbers mix random values, values with few zeros or few ones,
+  // and neighbours one bit away from a taken stripe, so that every bit of
+  // the directory's stripe compare matters
+  int        stripe_list[$];
+
+  function automatic int new_stripe();
+    int        stripe;
+    bit [15:0] first;
+    do begin
+      case ($urandom_range(3, 0))
+        0:       stripe = int'($urandom_range(32'hFF_FFFF, 0) | 32'hFF_F0F0);
+        1:       stripe = int'($urandom_range(32'hFF_FFFF, 0) & 32'h0F_0F0F);
+        2:       stripe = stripe_list.size() > 0 ? stripe_list[$urandom_range(stripe_list.size() - 1, 0)] ^ (1 << $urandom_range(23, 0)) : 0;
+        default: stripe = int'($urandom_range(32'hFF_FFFF, 0));
+      endcase
+    end while (stripe_taken.exists(stripe));
+    stripe_list.push_back(stripe);
+    stripe_taken[stripe] = 1'b1;
+    case ($urandom_range(5, 0))
+      0:       first = 16'hFFFE;
+      1:       first = 16'h0000;
+      default: first = 16'($urandom);
+    endcase
+    create_stripe(stripe, first);
+    return stripe;
+  endfunction
+
+  // Version of the next chunk queued for a stripe, counting queued chunks
+  bit [15:0] queued_version[int];
+
+  function automatic bit [15:0] upcoming(int stripe);
+    if (queued_version.exists(stripe))
+      return queued_version[stripe];
+    return next_version(stripe);
+  endfunction
+
+  // Queue one chunk; gap_beat gets gap_len idle cycles before it
+  function automatic int send(int stripe, int entry, bit [15:0] version_field,
+                              int gap_before = 0, int gap_beat = -1, int gap_len = 1,
+                              int random_gaps = 0, bit from_case = 1'b0, bit [31:0] seed = 0);
+    chunk_request_t chunk;
+    chunk.chunk       = chunks_queued++;
+    chunk.desc        = {stripe[23:0], version_field, 2'($urandom), entry[5:0], tag_next};
+    chunk.gap_before  = gap_before;
+    chunk.gap_beat    = gap_beat;
+    chunk.gap_len     = gap_len;
+    chunk.random_gaps = random_gaps;
+    chunk.from_case   = from_case;
+    chunk.seed        = seed;
+    u_host.request(chunk);
+    tag_next++;
+    if (version_field == upcoming(stripe))
+      queued_version[stripe] = version_field + 16'd1;
+    return chunk.chunk;
+  endfunction
+
+  // Chunk with the stripe's next version
+  function automatic int send_next(int stripe, int entry, int gap_before = 0, int gap_beat = -1, int random_gaps = 0);
+    return send(stripe, entry, upcoming(stripe), gap_before, gap_beat, 1, random_gaps);
+  endfunction
+
+  function automatic real gbps_of(int first_chunk, int last_chunk, output longint beats, output longint cycles);
+    beats  = longint'(last_chunk - first_chunk + 1) * BEATS;
+    cycles = u_host.last_cycle[last_chunk] - u_host.first_cycle[first_chunk] + 1;
+    return 256.0 * beats / (cycles * period_ns);
+  endfunction
+
+  function automatic int pick_entry(int entries[$]);
+    return entries[$urandom_range(entries.size() - 1, 0)];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  // Pin edges fall between clock edges, at a random point
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #($urandom_range(800, 50) / 1000.0 * period_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #($urandom_range(800, 50) / 1000.0 * period_ns);
+    rst_n = 1'b1;
+    while (core_in_reset)
+      @(posedge clk);
+  endtask
+
+  // Releases presetn and returns just ahead of the pclk edge that ends the
+  // reset, so the next access's setup phase is the first cycle after it
+  task automatic apb_reset_release();
+    @(posedge pclk);
+    #($urandom_range(8000, 1000) / 1000.0);
+    presetn = 1'b1;
+    do
+      @(negedge pclk);
+    while (!(apb_sync1 && !apb_sync2));
+  endtask
+
+  // Both resets from time zero; the first access follows the APB reset at once
+  task automatic power_up();
+    bit [31:0] id;
+    repeat (24) @(posedge clk);
+    core_reset_release();
+    repeat (6) @(posedge pclk);
+    apb_reset_release();
+    rd(REG_ID, id);
+    check(id[31:16] == 16'hECE0 && id[7:0] == 8'h01, $sformatf("ID reads %08h", id));
+    check(id[15:8] >= 8'd4 && id[15:8] <= 8'd8, $sformatf("ID gives %0d slots", id[15:8]));
+    num_slots = int'(id[15:8]);
+    rd_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after reset");
+    rd_expect(REG_STATUS, 32'h1, 32'hFFFF_FFFF, "STATUS after reset");
+    rd_expect(REG_EPOCH, 32'h0, 32'hFFFF_FFFF, "EPOCH after reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run control
+  // --------------------------------------------------------------------------
+
+  string  test_name     = "workload";
+  int     seed          = 1;
+  longint limit_cycles  = 200000;
+
+  task automatic finish_run();
+    int stripes_checked;
+    int beats_checked;
+    check(u_host.idle(), "host beats left at the end");
+    check(expected.size() == 0, $sformatf("%0d completions missing at the end", expected.size()));
+    check_dram(stripes_checked, beats_checked);
+    $display("NOTE %s: %0d granted and %0d dropped chunks, %0d completions (%0d with error), %0d lost to reset",
+             test_name, granted_chunks, dropped_chunks, completions, errors_completed, lost_completions);
+    $display("NOTE %s: %0d load requests, %0d load beats (%0d stale), %0d flushes, %0d flush beats",
+             test_name, u_ddr.requests, u_ddr.load_beats, u_ddr.stale_beats, u_ddr.flushes, u_ddr.flush_beats);
+    $display("NOTE %s: DRAM checked for %0d stripes (%0d beats), %0d checks, %0d errors",
+             test_name, stripes_checked, beats_checked, checks, errors);
+    $display("FIGURE cycles %0d", u_host.cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    #1;
+    wait (limit_cycles > 0);
+    while (u_host.cycle < limit_cycles)
+      #1000.0;
+    fail($sformatf("watchdog: %s still running after %0d core cycles", test_name, limit_cycles));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // Sustained workload
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    int        entries[$];
+    int        warm[$];
+    int        clean;
+    int        first_id;
+    int        last_id;
+    int        id;
+    longint    beats;
+    longint    cycles;
+    real       gbps;
+    bit [31:0] status;
+
+    entries = '{6'h00, 6'h05, 6'h0A, 6'h1F, 6'h13, 6'h26, 6'h38, 6'h3C};
+    warm.push_back(new_stripe());
+    void'(send_next(warm[0], entries[0]));
+    power_up();
+    configure(2'd1);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+
+    // Warm-up: one slot stays free, so nothing is evicted
+    for (int s = 1; s < num_slots - 1; s++) begin
+      warm.push_back(new_stripe());
+      void'(send_next(warm[s], pick_entry(entries)));
+    end
+    wait_host(40000, "warm-up");
+    wait_loads(20000, "warm-up");
+    read_status(status);
+    check(status[11:8] == 4'(num_slots - 1), $sformatf("STATUS %08h after warm-up, expected %0d resident", status, num_slots - 1));
+
+    // Every chunk hits, back to back, with profile and column changing
+    first_id = -1;
+    for (int round = 0; round < 3; round++) begin
+      foreach (warm[s]) begin
+        id = send_next(warm[s], pick_entry(entries));
+        if (first_id < 0)
+          first_id = id;
+        last_id = id;
+      end
+    end
+    wait_host(20000, "hit stream");
+    gbps = gbps_of(first_id + 1, last_id, beats, cycles);
+    $display("NOTE workload: %0d beats in %0d cycles over chunks %0d to %0d", beats, cycles, first_id + 1, last_id);
+    $display("FIGURE ingress_gbps %0.2f", gbps);
+    check(cycles == beats, $sformatf("hit stream took %0d cycles for %0d beats", cycles, beats));
+
+    // Replays after the window complete with an error; a stripe that only
+    // ever had a dropped chunk stays clean and is freed without a flush
+    void'(send(warm[0], entries[1], upcoming(warm[0]) - 16'd1));
+    void'(send(warm[1], entries[2], upcoming(warm[1]) + 16'd3));
+    clean = new_stripe();
+    void'(send(clean, entries[3], upcoming(clean) + 16'd1));
+    wait_host(4000, "replays");
+    drain("workload");
+    check(!u_ddr.flushes_of.exists(clean), "a stripe with only a dropped chunk was flushed");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST and the register map
+  // --------------------------------------------------------------------------
+
+  task automatic run_bist(input string what, output bit [31:0] bist_status, output bit [31:0] fail0,
+                          output bit [31:0] fail1, output bit [31:0] bist_cycles);
+    realtime started;
+    realtime give_up;
+    wr(REG_BIST_CTRL, 32'h1);
+    started = u_apb.setup_time;
+    sched_loaded = '{default: 1'b0};
+    rd(REG_BIST_STATUS, bist_status);
+    check(bist_status[2] && !bist_status[0], $sformatf("%s: BIST_STATUS %08h just after START", what, bist_status));
+    give_up = $realtime + 12000.0 * period_ns;
+    forever begin
+      rd(REG_BIST_STATUS, bist_status);
+      if (bist_status[0] || $realtime > give_up)
+        break;
+    end
+    check(bist_status[0] && !bist_status[2], $sformatf("%s: BIST_STATUS %08h, no end", what, bist_status));
+    rd(REG_BIST_FAIL0, fail0);
+    rd(REG_BIST_FAIL1, fail1);
+    rd(REG_BIST_CYCLES, bist_cycles);
+    check(bist_cycles[15:0] > 16'd0 && real'(bist_cycles[15:0]) <= ($realtime - started) / period_ns,
+          $sformatf("%s: BIST_CYCLES %0d against %0.0f cycles seen", what, bist_cycles[15:0], ($realtime - started) / period_ns));
+    check(bist_cycles[15:0] >= 16'd5120, $sformatf("%s: BIST_CYCLES %0d, short of March C- with two backgrounds on 256 words", what, bist_cycles[15:0]));
+    $display("NOTE %s: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h, %0d cycles", what, bist_status, fail0, fail1, bist_cycles[15:0]);
+  endtask
+
+  task automatic test_bist();
+    int        entries[$];
+    int        stripes[$];
+    bit [31:0] value;
+    bit [31:0] bist_status;
+    bit [31:0] fail0;
+    bit [31:0] fail1;
+    bit [31:0] bist_cycles;
+    int        late;
+    bit [11:0] holes[$];
+
+    holes = '{12'h024, 12'h03C, 12'h060, 12'h094, 12'h7FC, 12'hFFC};
+
+    entries = '{6'h01, 6'h12, 6'h23, 6'h34};
+    stripes.push_back(new_stripe());
+    void'(send_next(stripes[0], entries[0]));
+    power_up();
+    configure(2'd2);
+    load_entries(entries);
+
+    // Register map
+    rd_expect(REG_SCHED_ADDR, 32'h34, 32'hFFFF_FFFF, "SCHED_ADDR");
+    rd_expect(REG_SCHED_DATA, 32'h0, 32'hFFFF_FFFF, "SCHED_DATA0 reads zero");
+    rd_expect(REG_SCHED_DATA + 12'h1C, 32'h0, 32'hFFFF_FFFF, "SCHED_DATA7 reads zero");
+    rd_expect(REG_BIST_CTRL, 32'h0, 32'hFFFF_FFFF, "BIST_CTRL reads zero");
+    rd_expect(REG_BIST_STATUS, 32'h0, 32'h0000_0007, "BIST_STATUS before any run");
+    foreach (holes[i]) begin
+      rd_refused(holes[i], "unmapped offset");
+      wr_refused(holes[i], 32'hFFFF_FFFF, "unmapped offset");
+    end
+    enable_with_waiting_beat("power-up");
+    wr_refused(REG_SCHED_ADDR, 32'h3, "SCHED_ADDR while ENABLE is set");
+    wr_refused(REG_SCHED_DATA + 12'h1C, 32'h3, "SCHED_DATA7 while ENABLE is set");
+    wr_refused(REG_BIST_CTRL, 32'h1, "BIST START while ENABLE is set");
+    rd_expect(REG_SCHED_ADDR, 32'h34, 32'h3F, "SCHED_ADDR after a refused write");
+    rd_expect(REG_CTRL, 32'h1, 32'h3, "CTRL with ENABLE");
+
+    // BIST refused until the drain has reached IDLE
+    stripes.push_back(new_stripe());
+    void'(send_next(stripes[1], entries[1]));
+    stripes.push_back(new_stripe());
+    void'(send_next(stripes[2], entries[3]));
+    wait_host(20000, "traffic before BIST");
+    wr(REG_CTRL, 32'h2);
+    wr_refused(REG_BIST_CTRL, 32'h1, "BIST START during a drain");
+    read_status(value);
+    check(value[1] && !value[0], $sformatf("STATUS %08h during the drain", value));
+    wait_idle_status(200, "drain before BIST");
+    wait_completions(2000, "drain before BIST");
+    idle_reached();
+
+    // A waiting first beat stays refused through the run
+    stripes.push_back(new_stripe());
+    u_host.set_mark();
+    void'(send_next(stripes[3], entries[3]));
+    run_bist("BIST", bist_status, fail0, fail1, bist_cycles);
+    check(bist_status[1] && fail0 == 32'h0 && fail1[0] == 1'b0, $sformatf("BIST failed: FAIL0 %08h FAIL1 %08h", fail0, fail1));
+    check(bist_cycles[15:0] <= 16'd8000, $sformatf("BIST took %0d cycles", bist_cycles[15:0]));
+    $display("FIGURE bist_cycles %0d", bist_cycles[15:0]);
+    read_status(value);
+    check(value[0] && value[11:8] == 4'd0 && !value[2], $sformatf("STATUS %08h after BIST", value));
+    rd_expect(REG_CTRL, 32'h0, 32'h3, "CTRL after BIST");
+
+    // Refusals while a run is active
+    wr(REG_BIST_CTRL, 32'h1);
+    sched_loaded = '{default: 1'b0};
+    read_status(value);
+    check(value[2], $sformatf("STATUS %08h while BIST runs", value));
+    wr_refused(REG_CTRL, 32'h1, "ENABLE while BIST runs");
+    wr_refused(REG_SCHED_ADDR, 32'h1, "SCHED_ADDR while BIST runs");
+    wr_refused(REG_SCHED_DATA, 32'h1, "SCHED_DATA0 while BIST runs");
+    wr_refused(REG_BIST_CTRL, 32'h1, "START while BIST runs");
+    late = 0;
+    do begin
+      rd(REG_BIST_STATUS, value);
+      late++;
+    end while (!value[0] && late < 400);
+    check(value[1:0] == 2'b11, $sformatf("second BIST run: BIST_STATUS %08h", value));
+
+    // Schedule reload, then the waiting beat is taken once ENABLE is set
+    load_entries(entries);
+    enable_with_waiting_beat("BIST");
+    void'(send_next(stripes[0], entries[2]));
+    void'(send_next(stripes[3], entries[1], 0, -1, 3));
+    void'(send_next(stripes[1], entries[0]));
+    wait_host(20000, "traffic after BIST");
+    drain("BIST");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // BIST with a stuck bit in one macro model
+  // --------------------------------------------------------------------------
+
+  task automatic test_bist_fault();
+    bit [31:0] bist_status;
+    bit [31:0] fail0;
+    bit [31:0] fail1;
+    bit [31:0] bist_cycles;
+    int        stripe;
+
+    power_up();
+    configure(2'd3);
+
+    // Slice 2, bank 1, depth 0, half 1 is macro 5 of slice 2
+    ece_tb_fault_pkg::arm("u_slice2.u_mem_b1_d0_h1", 77, 1'b1);
+    run_bist("stuck bit in u_slice2 macro 5", bist_status, fail0, fail1, bist_cycles);
+    check(ece_tb_fault_pkg::faulty_models == 1, $sformatf("%0d macro models took the fault in u_slice2 macro 5", ece_tb_fault_pkg::faulty_models));
+    check(bist_status[1:0] == 2'b01 && fail0 == 32'h0020_0000 && fail1[0] == 1'b0,
+          $sformatf("stuck bit in u_slice2 macro 5: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h", bist_status, fail0, fail1));
+
+    ece_tb_fault_pkg::disarm();
+    ece_tb_fault_pkg::arm("u_xor.u_mem_sched", 200, 1'b0);
+    run_bist("stuck bit in the schedule macro", bist_status, fail0, fail1, bist_cycles);
+    check(ece_tb_fault_pkg::faulty_models == 1, $sformatf("%0d macro models took the fault in the schedule macro", ece_tb_fault_pkg::faulty_models));
+    check(bist_status[1:0] == 2'b01 && fail0 == 32'h0 && fail1[0] == 1'b1,
+          $sformatf("stuck bit in the schedule macro: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h", bist_status, fail0, fail1));
+
+    // One fault in every partition at once
+    ece_tb_fault_pkg::disarm();
+    ece_tb_fault_pkg::arm("u_slice0.u_mem_b0_d0_h0", 0, 1'b0);
+    ece_tb_fault_pkg::arm("u_slice1.u_mem_b0_d1_h1", 127, 1'b1);
+    ece_tb_fault_pkg::arm("u_slice3.u_mem_b1_d1_h0", 64, 1'b0);
+    ece_tb_fault_pkg::arm("u_xor.u_mem_sched", 0, 1'b1);
+    run_bist("stuck bits in four partitions", bist_status, fail0, fail1, bist_cycles);
+    check(ece_tb_fault_pkg::faulty_models == 4, $sformatf("%0d macro models took the four faults", ece_tb_fault_pkg::faulty_models));
+    check(bist_status[1:0] == 2'b01 && fail0 == 32'h4000_0801 && fail1[0] == 1'b1,
+          $sformatf("stuck bits in four partitions: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h", bist_status, fail0, fail1));
+
+    // Without the fault the engine works again
+    ece_tb_fault_pkg::disarm();
+    load_entry(6'h2B);
+    stripe = new_stripe();
+    u_host.set_mark();
+    void'(send_next(stripe, 6'h2B));
+    repeat (20) @(posedge clk);
+    enable_with_waiting_beat("faulty BIST");
+    void'(send_next(stripe, 6'h2B));
+    wait_host(8000, "traffic after faulty BIST");
+    drain("faulty BIST");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Core reset alone, in mid-traffic
+  // --------------------------------------------------------------------------
+
+  // With the core held in reset: no transfer on any port (checked by the
+  // models), an APB access is answered with an error, and the chunk for the
+  // stripe given is queued so that it waits at the port through the release
+  task automatic core_reset_cycle(input string what, input int hold_cycles, input int stripe, input int entry);
+    core_reset_assert();
+    while (!core_in_reset)
+      @(posedge clk);
+    @(posedge clk);
+    u_host.cut_later_chunks();
+    queued_version.delete();
+    u_host.set_mark();
+    void'(send_next(stripe, entry));
+    repeat (4) @(posedge pclk);
+    rd_refused(REG_STATUS, $sformatf("%s: core in reset", what));
+    wr_refused(REG_EPOCH, 32'h1, $sformatf("%s: core in reset", what));
+    repeat (hold_cycles) @(posedge clk);
+    core_reset_release();
+
+    // Every core register is back at its reset value
+    rd_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: CTRL", what));
+    rd_expect(REG_EPOCH, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: EPOCH", what));
+    rd_expect(REG_PBASE_LO, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: PARITY_BASE_LO", what));
+    rd_expect(REG_RBASE_HI, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: RECORD_BASE_HI", what));
+    rd_expect(REG_STATUS, 32'h1, 32'h0000_0F07, $sformatf("%s: STATUS", what));
+    $display("NOTE %s: %0d load beats still owed after the release", what, u_ddr.pending_beats());
+  endtask
+
+  task automatic test_core_reset();
+    int entries[$];
+    int group[$];
+    int id;
+    int stale_at_enable;
+
+    entries = '{6'h02, 6'h0D, 6'h17, 6'h21, 6'h2E, 6'h3A};
+    group.push_back(new_stripe());
+    void'(send_next(group[0], entries[0]));
+    power_up();
+    configure(2'd1);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+    u_ddr.latency_min       = 40;
+    u_ddr.latency_max       = 120;
+    u_ddr.load_valid_pct    = 50;
+    u_ddr.request_ready_pct = 70;
+    u_ddr.flush_ready_pct   = 60;
+
+    // Reset while loads return; the schedule is kept across it
+    for (int s = 1; s < 3; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries), 0, -1, 2));
+    end
+    while (u_ddr.load_beats < 150)
+      @(posedge clk);
+    group.delete();
+    group.push_back(new_stripe());
+    core_reset_cycle("reset during a load", 60, group[0], entries[1]);
+    check(u_ddr.pending_beats() > 0, "reset during a load: no load beat was still owed");
+    configure(2'd2);
+    stale_at_enable = u_ddr.stale_beats;
+    enable_with_waiting_beat("reset during a load");
+    for (int s = 1; s < 3; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries)));
+    end
+    void'(send_next(group[0], pick_entry(entries)));
+    wait_host(40000, "after reset during a load");
+    check(u_ddr.stale_beats > stale_at_enable, "reset during a load: no stale beat came back after ENABLE");
+    drain("after reset during a load");
+    wr(REG_CTRL, 32'h1);
+
+    // Reset while a drain flushes
+    group.delete();
+    for (int s = 0; s < 3; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries)));
+    end
+    wait_host(40000, "before reset during a flush");
+    wr(REG_CTRL, 32'h2);
+    while (u_ddr.flush_stripe < 0 || u_ddr.flush_count < 200)
+      @(posedge clk);
+    group.delete();
+    group.push_back(new_stripe());
+    core_reset_cycle("reset during a flush", 20, group[0], entries[2]);
+    configure(2'd3);
+    enable_with_waiting_beat("reset during a flush");
+    for (int s = 1; s < 3; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries)));
+    end
+    wait_host(40000, "after reset during a flush");
+    drain("after reset during a flush");
+    wr(REG_CTRL, 32'h1);
+
+    // Reset in the middle of a granted chunk
+    group.delete();
+    for (int s = 0; s < 2; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries)));
+    end
+    wait_host(40000, "before reset mid-chunk");
+    wait_loads(20000, "before reset mid-chunk");
+    id = send_next(group[0], pick_entry(entries));
+    void'(send_next(group[1], pick_entry(entries)));
+    while (!u_host.first_cycle.exists(id) || u_host.cycle < u_host.first_cycle[id] + 60)
+      @(posedge clk);
+    group.delete();
+    group.push_back(new_stripe());
+    core_reset_cycle("reset mid-chunk", 10, group[0], entries[3]);
+    configure(2'd1);
+    enable_with_waiting_beat("reset mid-chunk");
+    for (int s = 1; s < 3; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries), 0, -1, 2));
+    end
+    void'(send_next(group[0], pick_entry(entries)));
+    void'(send_next(group[1], pick_entry(entries)));
+    wait_host(40000, "after reset mid-chunk");
+    drain("after reset mid-chunk");
+    check(core_resets_seen == 4, $sformatf("%0d core resets seen", core_resets_seen));
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB reset alone, in mid-traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_apb_reset();
+    int        entries[$];
+    int        group[$];
+    bit [31:0] rdata;
+    bit        slverr;
+    bit        completed;
+    realtime   ended;
+
+    entries = '{6'h04, 6'h09, 6'h1B, 6'h2C, 6'h31};
+    group.push_back(new_stripe());
+    void'(send_next(group[0], entries[0]));
+    power_up();
+    configure(2'd2);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+    u_ddr.latency_max       = 60;
+    u_ddr.load_valid_pct    = 80;
+    u_ddr.flush_ready_pct   = 80;
+    u_host.cpl_ready_pct    = 70;
+
+    for (int s = 1; s < 4; s++)
+      group.push_back(new_stripe());
+    for (int round = 0; round < 3; round++)
+      foreach (group[s])
+        void'(send_next(group[s], pick_entry(entries), 0, -1, round));
+    repeat (400) @(posedge clk);
+
+    // The write in flight rewrites EPOCH with its value, so either outcome is right
+    fork
+      u_apb.access(1'b1, REG_EPOCH, 32'h2, rdata, slverr, completed);
+    join_none
+    wait (u_apb.in_access);
+    @(posedge pclk);
+    #2.3;
+    presetn = 1'b0;
+    repeat (4) @(posedge pclk);
+    u_apb.abandon = 1'b1;
+    wait (!u_apb.in_access);
+    u_apb.abandon = 1'b0;
+    check(!completed, "APB access in flight completed across the APB reset");
+    check(!u_host.idle() && u_host.accepted > 0, "APB reset: no ingress traffic during the reset");
+    repeat (3) @(posedge pclk);
+    apb_reset_release();
+    ended = $realtime;
+
+    // First cycle after the reset: core registers and traffic are untouched
+    rd_expect(REG_CTRL, 32'h1, 32'h3, "first access after the APB reset");
+    check(u_apb.setup_time - ended < 10.0, $sformatf("first access after the APB reset started %0.3f ns late", u_apb.setup_time - ended));
+    rd_expect(REG_EPOCH, 32'h2, 32'h3, "EPOCH after the APB reset");
+    rd_expect(REG_PBASE_LO, RUN_PARITY_BASE[31:0], 32'hFFFF_FFFF, "PARITY_BASE_LO after the APB reset");
+    rd_expect(REG_RBASE_LO, RUN_RECORD_BASE[31:0], 32'hFFFF_FFFF, "RECORD_BASE_LO after the APB reset");
+
+    foreach (group[s])
+      void'(send_next(group[s], pick_entry(entries)));
+    wait_host(60000, "APB reset traffic");
+    drain("APB reset");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Eviction: misses with every slot dirty, miss cost, hit during a flush
+  // --------------------------------------------------------------------------
+
+  task automatic test_evict();
+    int        entries[$];
+    int        order[$];
+    int        clean[$];
+    int        id;
+    int        first_id;
+    int        victim;
+    longint    beats;
+    longint    cycles;
+    longint    base_cycles;
+
+    entries = '{6'h03, 6'h0E, 6'h18, 6'h25, 6'h33, 6'h3F};
+    order.push_back(new_stripe());
+    void'(send_next(order[0], entries[0]));
+    power_up();
+    configure(2'd1);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+
+    // Every slot dirty, then back-to-back misses that each need an eviction;
+    // two stripes only get a dropped chunk, so their slots are reused unflushed
+    for (int s = 1; s < num_slots + 4; s++) begin
+      order.push_back(new_stripe());
+      void'(send_next(order[s], pick_entry(entries)));
+      if (s == 3 || s == num_slots + 1) begin
+        clean.push_back(new_stripe());
+        void'(send(clean[clean.size() - 1], pick_entry(entries), upcoming(clean[clean.size() - 1]) - 16'd1));
+      end
+    end
+    wait_host(60000, "back-to-back misses");
+    wait_loads(20000, "back-to-back misses");
+    repeat (600) @(posedge clk);
+
+    // Hits on the most recent stripes, then the same with one miss inside
+    first_id = -1;
+    for (int k = 0; k < 6; k++) begin
+      id = send_next(order[order.size() - 1 - (k % 3)], pick_entry(entries));
+      if (first_id < 0)
+        first_id = id;
+    end
+    wait_host(20000, "hits before the miss");
+    void'(gbps_of(first_id + 1, id, beats, base_cycles));
+    wait_loads(20000, "hits before the miss");
+    first_id = -1;
+    for (int k = 0; k < 6; k++) begin
+      if (k == 1) begin
+        order.push_back(new_stripe());
+        id = send_next(order[order.size() - 1], pick_entry(entries));
+      end
+      else begin
+        id = send_next(order[order.size() - 2 - (k % 3)], pick_entry(entries));
+      end
+      if (first_id < 0)
+        first_id = id;
+    end
+    wait_host(20000, "hits with a miss");
+    void'(gbps_of(first_id + 1, id, beats, cycles));
+    $display("NOTE evict: 5 hit chunks took %0d cycles, 5 chunks with one miss took %0d cycles", base_cycles, cycles);
+    $display("FIGURE miss_cost_cycles %0d", cycles - base_cycles);
+    check(cycles - base_cycles < 3000, $sformatf("one miss cost %0d cycles", cycles - base_cycles));
+    wait_loads(20000, "hits with a miss");
+
+    // Slow flushes; a chunk for the stripe under flush waits and reloads it
+    // One new stripe takes the free slot, which starts the slow eviction
+    while (u_ddr.flush_stripe >= 0)
+      @(posedge clk);
+    u_ddr.flush_ready_pct = 25;
+    order.push_back(new_stripe());
+    void'(send_next(order[order.size() - 1], pick_entry(entries)));
+    wait_host(20000, "miss before the slow eviction");
+    while (u_ddr.flush_stripe < 0 || u_ddr.flush_count < 40)
+      @(posedge clk);
+    victim = u_ddr.flush_stripe;
+    check(upcoming(victim) == next_version(victim), "victim stripe has chunks queued");
+    id = send_next(victim, pick_entry(entries));
+    void'(send_next(victim, pick_entry(entries)));
+    void'(send(victim, pick_entry(entries), upcoming(victim) - 16'd2));
+    wait_host(60000, "hit during a flush");
+    check(u_ddr.flushes_of.exists(victim), "the stripe under flush never finished its flush");
+    if (u_ddr.flush_end_cycle.exists(victim)) begin
+      check(u_host.first_cycle[id] < u_ddr.flush_end_cycle[victim], "hit during a flush: the chunk came after the flush");
+      // The first beat waits in the hold stage and the second in the port
+      // register, so the third is the first that must wait for the record
+      check(u_host.beat_cycle[BEATS * id + 2] > u_ddr.flush_end_cycle[victim], "hit during a flush: the chunk went ahead before the record beat was accepted");
+      $display("NOTE evict: chunk for the flushing stripe: beat 0 at cycle %0d, beat 2 at %0d, beat 127 at %0d; record beat at %0d",
+               u_host.first_cycle[id], u_host.beat_cycle[BEATS * id + 2], u_host.last_cycle[id], u_ddr.flush_end_cycle[victim]);
+    end
+    u_ddr.flush_ready_pct = 90;
+    drain("evict");
+    foreach (clean[i])
+      check(!u_ddr.flushes_of.exists(clean[i]), "a stripe with only a dropped chunk was flushed");
+    check(u_ddr.flushes_of[victim] == 2, $sformatf("stripe hit during its flush was flushed %0d times", u_ddr.flushes_of[victim]));
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One stripe rewritten in every column, replays, completion backpressure
+  // --------------------------------------------------------------------------
+
+  task automatic test_rewrite();
+    int        entries[$];
+    int        stripe;
+    int        other;
+    int        first_id;
+    int        id;
+    longint    beats;
+    longint    cycles;
+    longint    taken;
+    longint    seen;
+    real       gbps;
+    bit [15:0] done_version;
+
+    for (int column = 0; column < 16; column++)
+      entries.push_back(6'h10 | column);
+    stripe = new_stripe();
+    void'(send_next(stripe, entries[0]));
+    power_up();
+    configure(2'd0);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+    wait_host(20000, "warm-up");
+    wait_loads(20000, "warm-up");
+
+    // Sixteen columns at full rate
+    first_id = -1;
+    for (int column = 0; column < 16; column++) begin
+      id = send_next(stripe, entries[column]);
+      if (first_id < 0)
+        first_id = id;
+    end
+    wait_host(20000, "16-column rewrite");
+    gbps = gbps_of(first_id + 1, id, beats, cycles);
+    $display("NOTE rewrite: 15 chunks of one stripe, %0d beats in %0d cycles, %0.2f Gb/s", beats, cycles, gbps);
+    check(cycles == beats, $sformatf("16-column rewrite took %0d cycles for %0d beats", cycles, beats));
+    wait_completions(400, "16-column rewrite");
+
+    // Replays while resident, after eviction, and after reload
+    done_version = upcoming(stripe) - 16'd1;
+    void'(send(stripe, entries[3], done_version));
+    void'(send(stripe, entries[4], done_version + 16'd7));
+    wait_host(4000, "replay while resident");
+    drain("replay while resident");
+    wr(REG_CTRL, 32'h1);
+    void'(send(stripe, entries[5], done_version));
+    void'(send(stripe, entries[6], done_version - 16'd4));
+    void'(send_next(stripe, entries[7]));
+    void'(send(stripe, entries[8], done_version + 16'd1));
+    wait_host(20000, "replay after eviction");
+
+    // Completions held back: at most four chunks are taken
+    u_host.cpl_hold = 1'b1;
+    other = new_stripe();
+    repeat (20) @(posedge clk);
+    taken = u_host.accepted;
+    seen  = u_host.completions_seen;
+    for (int k = 0; k < 8; k++)
+      void'(send_next(k % 2 ? other : stripe, pick_entry(entries)));
+    repeat (3000) @(posedge clk);
+    check(u_host.completions_seen == seen, "completion taken with cpl_ready low");
+    check(u_host.accepted - taken <= 4 * BEATS + 2, $sformatf("%0d beats accepted with no completion entry free", u_host.accepted - taken));
+    check(u_host.accepted - taken >= 3 * BEATS, $sformatf("only %0d beats accepted before completions stalled", u_host.accepted - taken));
+    check(u_host.cpl_wait_max >= 2000, $sformatf("cpl_valid held for only %0d cycles", u_host.cpl_wait_max));
+    u_host.cpl_hold = 1'b0;
+    wait_host(20000, "completion backpressure");
+    drain("rewrite");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cycle parity, flush at release, gaps and profile changes
+  // --------------------------------------------------------------------------
+
+  task automatic test_parity();
+    int     entries[$];
+    int     stripe;
+    int     second;
+    int     third;
+    int     id;
+    longint after_release;
+
+    entries = '{6'h07, 6'h16, 6'h29, 6'h3B, 6'h0C, 6'h1E, 6'h20, 6'h35};
+    stripe = new_stripe();
+    void'(send_next(stripe, entries[0]));
+    power_up();
+    configure(2'd3);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+    wait_host(20000, "warm-up");
+    wait_loads(20000, "warm-up");
+
+    // A one-cycle gap after a full-rate chunk puts the next beat 0 in the
+    // wrong cycle parity; the drain lands before that chunk's release
+    void'(send_next(stripe, entries[1]));
+    id = send_next(stripe, entries[2], 1);
+    while (!u_host.first_cycle.exists(id) || u_host.cycle < u_host.first_cycle[id] + 30)
+      @(posedge clk);
+    wr(REG_CTRL, 32'h2);
+    check(!u_host.last_cycle.exists(id), "drain answered after the chunk ended");
+    wait_idle_status(200, "flush at release");
+    wait_completions(2000, "flush at release");
+    idle_reached();
+    $display("NOTE parity: the chunk started after the gap took %0d cycles for its 128 beats",
+             u_host.last_cycle[id] - u_host.first_cycle[id] + 1);
+    check(u_host.last_cycle[id] - u_host.first_cycle[id] + 1 == BEATS + 1,
+          "a chunk started in the wrong cycle parity took other than one wait cycle");
+    after_release = u_ddr.first_flush_cycle[stripe] - u_host.last_cycle[id];
+    $display("NOTE parity: first flush beat %0d cycles after the last beat of the chunk", after_release);
+    check(after_release > 11, $sformatf("flush began %0d cycles after the chunk's last beat, before its release", after_release));
+    check(after_release < 60, $sformatf("flush began %0d cycles after the chunk's last beat", after_release));
+
+    // A gap before beat 127, then at once a chunk of another column
+    second = new_stripe();
+    third  = new_stripe();
+    void'(send_next(second, entries[3]));
+    void'(send_next(third, entries[4]));
+    repeat (20) @(posedge clk);
+    wr(REG_CTRL, 32'h1);
+    wait_host(20000, "warm-up of the gap stripes");
+    wait_loads(20000, "warm-up of the gap stripes");
+    void'(send_next(second, entries[5], 0, 127));
+    void'(send_next(second, entries[6], 0, 127));
+    void'(send_next(third, entries[7], 0, 127, 1));
+    void'(send_next(second, entries[0], 1, 126));
+
+    // Consecutive chunks change profile and column
+    for (int k = 0; k < 8; k++)
+      void'(send_next(k % 2 ? second : third, entries[k], k % 3 == 1, -1, k % 4 == 3));
+    wait_host(20000, "profile changes");
+    drain("parity");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case file from the Python reference model
+  // --------------------------------------------------------------------------
+
+  localparam int CASE_WORDS = 8192;
+
+  logic [255:0] case_words [0:CASE_WORDS-1];
+
+  task automatic test_cases();
+    string     path;
+    int        next;
+    int        entries;
+    int        stripes;
+    int        chunks;
+    int        stripe_of[$];
+    bit [16:0] want_cpl[$];
+    int        bad;
+
+    path = "tests/cases/ece_case_mixed.hex";
+    void'($value$plusargs("case=%s", path));
+    foreach (case_words[i])
+      case_words[i] = '0;
+    $readmemh(path, case_words);
+    if (case_words[0][31:0] != 32'hECE0_CA5E) begin
+      fail($sformatf("case file %s is missing or has no header", path));
+      finish_run();
+    end
+    entries = int'(case_words[0][47:32]);
+    stripes = int'(case_words[0][63:48]);
+    chunks  = int'(case_words[0][79:64]);
+    check(case_words[0][119:80] == RUN_PARITY_BASE && case_words[0][159:120] == RUN_RECORD_BASE, "case file bases differ from the bench's");
+    next = 1;
+
+    power_up();
+    configure(2'(case_words[0][161:160]));
+    for (int e = 0; e < entries; e++) begin
+      int entry;
+      entry = int'(case_words[next][5:0]);
+      sched_word[entry] = case_words[next + 1];
+      sched_made[entry] = 1'b1;
+      load_entry(entry);
+      next += 2;
+    end
+    for (int s = 0; s < stripes; s++) begin
+      stripe_of.push_back(int'(case_words[next][23:0]));
+      stripe_taken[stripe_of[s]] = 1'b1;
+      create_stripe(stripe_of[s], case_words[next][39:24]);
+      next++;
+    end
+    wr(REG_CTRL, 32'h1);
+    u_ddr.flush_ready_pct = 70;
+    u_ddr.load_valid_pct  = 80;
+
+    for (int c = 0; c < chunks; c++) begin
+      logic [255:0] word;
+      int           gap_beat;
+      word     = case_words[next + c];
+      gap_beat = word[111:104] == 8'hFF ? -1 : int'(word[111:104]);
+      tag_next = word[15:0];
+      void'(send(int'(word[63:40]), int'(word[21:16]), word[39:24], int'(word[103:96]), gap_beat,
+                 int'(word[119:112]), 0, 1'b1, word[95:64]));
+      want_cpl.push_back(case_words[next + chunks + c][16:0]);
+    end
+
+    next += 2 * chunks;
+    wait_host(80000, "case file");
+    drain("case file");
+
+    // Completions against the file
+    check(u_host.cpl_log.size() == want_cpl.size(), $sformatf("%0d completions, case file has %0d", u_host.cpl_log.size(), want_cpl.size()));
+    foreach (want_cpl[i])
+      if (i < u_host.cpl_log.size())
+        check(u_host.cpl_log[i][16:0] == want_cpl[i], $sformatf("completion %0d is %08h, case file %05h", i, u_host.cpl_log[i], want_cpl[i]));
+
+    // DRAM against the file
+    bad = 0;
+    foreach (stripe_of[s]) begin
+      if (dram_read(record_addr(stripe_of[s])) != case_words[next])
+        bad++;
+      next++;
+      for (int p = 0; p < 4; p++)
+        for (int b = 0; b < BEATS; b++) begin
+          if (dram_read(parity_addr(stripe_of[s], p, b)) != case_words[next])
+            bad++;
+          next++;
+        end
+    end
+    check(bad == 0, $sformatf("%0d DRAM beats differ from the case file", bad));
+    check(case_words[next][31:0] == 32'hECE0_0E0F, "case file has no end marker where expected");
+    $display("NOTE cases: %0d chunks, %0d stripes compared with %s", chunks, stripes, path);
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection
+  // --------------------------------------------------------------------------
+
+  initial begin : run
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed * 7919 + test_name.len()));
+    parity_base = RUN_PARITY_BASE;
+    record_base = RUN_RECORD_BASE;
+    $display("NOTE %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload":   begin limit_cycles = 60000;  test_workload();   end
+      "bist":       begin limit_cycles = 60000;  test_bist();       end
+      "bist_fault": begin limit_cycles = 40000;  test_bist_fault(); end
+      "core_reset": begin limit_cycles = 120000; test_core_reset(); end
+      "apb_reset":  begin limit_cycles = 80000;  test_apb_reset();  end
+      "evict":      begin limit_cycles = 120000; test_evict();      end
+      "rewrite":    begin limit_cycles = 80000;  test_rewrite();    end
+      "parity":     begin limit_cycles = 60000;  test_parity();     end
+      "cases":      begin limit_cycles = 80000;  test_cases();      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+// ============================================================================
+// ece_tb_fault_pkg.sv
+// Stuck-bit injection settings for the macro models
+// ============================================================================
+
+package ece_tb_fault_pkg;
+
+  // --------------------------------------------------------------------------
+  // Injection settings
+  // --------------------------------------------------------------------------
+
+  // A model takes a fault when every dot-separated name of its path pattern
+  // appears, in order, among the instance names of the model's own path.
+  string stuck_paths[$];
+  int    stuck_bits[$];
+  bit    stuck_values[$];
+
+  // Raised on every change, so each model compares its path once per change
+  int    generation    = 0;
+
+  // Faults taken by the models since the last change
+  int    faulty_models = 0;
+
+  function automatic void arm(string path, int bit_index, bit value);
+    stuck_paths.push_back(path);
+    stuck_bits.push_back(bit_index);
+    stuck_values.push_back(value);
+    faulty_models = 0;
+    generation++;
+  endfunction
+
+  function automatic void disarm();
+    stuck_paths.delete();
+    stuck_bits.delete();
+    stuck_values.delete();
+    faulty_models = 0;
+    generation++;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Path matching
+  // --------------------------------------------------------------------------
+
+  function automatic void split_names(string text, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ".") begin
+        if (i > start)
+          names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit path_matches(string path, string pattern);
+    string have[$];
+    string want[$];
+    int    next;
+    split_names(path, have);
+    split_names(pattern, want);
+    if (want.size() == 0)
+      return 1'b0;
+    next = 0;
+    foreach (have[i]) begin
+      if (next < want.size() && have[i] == want[next])
+        next++;
+    end
+    return next == want.size();
+  endfunction
+
+endpackage

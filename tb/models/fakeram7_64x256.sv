@@ -1,0 +1,62 @@
+// ============================================================================
+// fakeram7_64x256.sv
+// Behavioural 64x256 macro model with stuck-bit hook
+// ============================================================================
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [0:63];
+
+  // --------------------------------------------------------------------------
+  // Stuck-bit hook
+  // --------------------------------------------------------------------------
+
+  int           seen_generation = -1;
+  logic [255:0] stuck_mask      = '0;
+  logic [255:0] stuck_ones      = '0;
+
+  function automatic logic [255:0] stuck(input logic [255:0] word);
+    return (word & ~stuck_mask) | stuck_ones;
+  endfunction
+
+  always @(posedge clk) begin
+    if (seen_generation != ece_tb_fault_pkg::generation) begin
+      seen_generation = ece_tb_fault_pkg::generation;
+      stuck_mask      = '0;
+      stuck_ones      = '0;
+      foreach (ece_tb_fault_pkg::stuck_paths[i]) begin
+        if (ece_tb_fault_pkg::path_matches($sformatf("%m"), ece_tb_fault_pkg::stuck_paths[i])
+            && ece_tb_fault_pkg::stuck_bits[i] >= 0 && ece_tb_fault_pkg::stuck_bits[i] < 256) begin
+          stuck_mask[ece_tb_fault_pkg::stuck_bits[i]] = 1'b1;
+          stuck_ones[ece_tb_fault_pkg::stuck_bits[i]] = ece_tb_fault_pkg::stuck_values[i];
+          ece_tb_fault_pkg::faulty_models++;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Array
+  // --------------------------------------------------------------------------
+
+  // A write replaces the word, and a read in the same cycle returns the old
+  // word. Output data is unknown after a cycle with ce_in low, as in the kit.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= stuck(wd_in);
+      rd_out <= stuck(mem[addr_in]);
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
