@@ -507,7 +507,7 @@ run and the gate-level BIST simulation.
 The BIST register map is given in the interface specification, section 4.
 BIST overwrites every macro, so afterwards every slot is FREE and software
 reloads the code profiles. The macro models accept an injected stuck bit
-from a package of the testbench, and the ``bist_stuck`` run shows that BIST
+from a package of the testbench, and the ``bist_fault`` run shows that BIST
 fails exactly the damaged macro.
 
 10 Scan and clock gating

@@ -104,16 +104,18 @@ module ece_apb_slave (
   // Response
   // ----------------------------------------------------------------------------
 
+  // The response is taken only in the cycle that sees the acknowledge phase
+  // match, while the core holds it stable.
   always_ff @(posedge pclk) begin
     if (!prst_n) begin
       ready  <= 1'b0;
       slverr <= 1'b0;
       rdata  <= '0;
     end else begin
-      ready  <= respond;
-      slverr <= respond & refused;
+      ready <= respond;
       if (respond) begin
-        rdata <= refused ? '0 : response_data;
+        slverr <= refused;
+        rdata  <= refused ? '0 : response_data;
       end
     end
   end
@@ -123,7 +125,7 @@ module ece_apb_slave (
   // ----------------------------------------------------------------------------
 
   assign apb_ready  = ready & prst_n;
-  assign apb_slverr = slverr & prst_n;
+  assign apb_slverr = slverr & ready & prst_n;
   assign apb_rdata  = rdata & {32{prst_n}};
 
 endmodule

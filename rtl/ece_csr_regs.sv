@@ -65,23 +65,23 @@ module ece_csr_regs #(
   localparam logic [7:0]  ID_REVISION = 8'h01;
   localparam logic [7:0]  ID_SLOTS    = 8'(NUM_SLOTS);
 
-  logic [1:0]  apb_reset_tail;
-  logic        apb_in_reset;
-  logic        decode;
-  logic        access;
-  logic        access_phase;
-  logic [11:0] access_addr;
-  logic        access_write;
-  logic [31:0] access_wdata;
-  logic        access_start;
+  logic [1:0]   apb_reset_tail;
+  logic         apb_in_reset;
+  logic         decode;
+  logic         access;
+  logic         access_phase;
+  logic [11:0]  access_addr;
+  logic         access_write;
+  logic [31:0]  access_wdata;
+  logic         access_start;
 
-  logic        enable;
-  logic [1:0]  epoch;
+  logic         enable;
+  logic [1:0]   epoch;
   logic [31:12] parity_base_low;
-  logic [7:0]  parity_base_high;
-  logic [31:5] record_base_low;
-  logic [7:0]  record_base_high;
-  logic [5:0]  schedule_addr;
+  logic [7:0]   parity_base_high;
+  logic [31:5]  record_base_low;
+  logic [7:0]   record_base_high;
+  logic [5:0]   schedule_addr;
 
   // ----------------------------------------------------------------------------
   // APB reset state
@@ -139,6 +139,27 @@ module ece_csr_regs #(
   logic hit_bist_cycles;
   logic mapped;
 
+  logic decode_sched_data;
+  logic decode_single;
+
+  assign decode_sched_data = (access_addr[11:5] == PAGE_SCHED_DATA) & (access_addr[1:0] == 2'b00);
+
+  assign decode_single = (access_addr == ADDR_ID)
+                       | (access_addr == ADDR_CTRL)
+                       | (access_addr == ADDR_STATUS)
+                       | (access_addr == ADDR_EPOCH)
+                       | (access_addr == ADDR_PARITY_LO)
+                       | (access_addr == ADDR_PARITY_HI)
+                       | (access_addr == ADDR_RECORD_LO)
+                       | (access_addr == ADDR_RECORD_HI)
+                       | (access_addr == ADDR_SCHED_ADDR)
+                       | (access_addr == ADDR_BIST_CTRL)
+                       | (access_addr == ADDR_BIST_STATUS)
+                       | (access_addr == ADDR_BIST_FAIL0)
+                       | (access_addr == ADDR_BIST_FAIL1)
+                       | (access_addr == ADDR_BIST_CYCLES);
+
+  // decoded one cycle ahead to keep the refusal and write enables short
   always_ff @(posedge clk) begin
     if (decode) begin
       hit_id          <= access_addr == ADDR_ID;
@@ -150,19 +171,15 @@ module ece_csr_regs #(
       hit_record_low  <= access_addr == ADDR_RECORD_LO;
       hit_record_high <= access_addr == ADDR_RECORD_HI;
       hit_sched_addr  <= access_addr == ADDR_SCHED_ADDR;
-      hit_sched_data  <= (access_addr[11:5] == PAGE_SCHED_DATA) & (access_addr[1:0] == 2'b00);
+      hit_sched_data  <= decode_sched_data;
       hit_bist_ctrl   <= access_addr == ADDR_BIST_CTRL;
       hit_bist_status <= access_addr == ADDR_BIST_STATUS;
       hit_bist_fail0  <= access_addr == ADDR_BIST_FAIL0;
       hit_bist_fail1  <= access_addr == ADDR_BIST_FAIL1;
       hit_bist_cycles <= access_addr == ADDR_BIST_CYCLES;
+      mapped          <= decode_single | decode_sched_data;
     end
   end
-
-  assign mapped = hit_id | hit_ctrl | hit_status | hit_epoch
-                | hit_parity_low | hit_parity_high | hit_record_low | hit_record_high
-                | hit_sched_addr | hit_sched_data
-                | hit_bist_ctrl | hit_bist_status | hit_bist_fail0 | hit_bist_fail1 | hit_bist_cycles;
 
   // ----------------------------------------------------------------------------
   // Refusals

@@ -28,6 +28,24 @@ name = "scan_shift"
 sdc  = ["constraints/ece_top_scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beside the specification's
+# ----------------------------------------------------------------------------
+
+# In functional modes the scan pins only wire through to the partitions.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "bist"]
+input_ns  = [0.0, 0.227]
+output_ns = [0.0, 0.227]
+
+# The tester drives every pin in shift at 100 MHz.
+[[timing.port]]
+name      = "*"
+modes     = ["scan_shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

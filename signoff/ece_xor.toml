@@ -28,6 +28,19 @@ name = "scan_shift"
 sdc  = ["constraints/ece_xor_scan_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Every partition port is registered inside; the top's wire gets the other
+# 70% of the period, so the partition keeps 30% on each side.
+[[timing.port]]
+name       = "*"
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5.0
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
