@@ -1,0 +1,67 @@
+# ============================================================================
+# top.mk
+# Top-level stages and floorplan checks
+# ============================================================================
+#
+# Included by the Makefile, whose orfs, check, report and setting functions
+# it uses. The partitions' abstracts (LEF and Liberty) are read from
+# ECE_SLICE_VIEWS and ECE_XOR_VIEWS (flow/ece_top/config.mk).
+
+TOP_CONFIG    := flow/ece_top/config.mk $(sort $(wildcard flow/ece_top/*.tcl)) \
+                 constraints/ece_top_bist.sdc constraints/ece_top_scan_shift.sdc
+TOP_VIEWS      = $(call setting,ece_top,ADDITIONAL_LEFS) $(call setting,ece_top,ADDITIONAL_LIBS)
+CHECK_FP      := openroad -python -exit scripts/check_floorplan.py
+FP_CASES      := tests/cases/floorplan
+
+.PHONY: ece_top-synth ece_top-floorplan ece_top-place ece_top-check check-floorplan-cases
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+ece_top-synth:
+	@$(STAGE) $(BUILD)/ece_top/synth \
+	  '$(call orfs,ece_top,synth) do-yosys do-1_synth && \
+	   $(call check,ece_top,synth,$(BUILD)/ece_top/synth/1_synth.odb)' \
+	  $(call setting,ece_top,VERILOG_FILES) $(call setting,ece_top,SDC_FILE) \
+	  $(TOP_VIEWS) flow/ece_top/config.mk $(SYNTH_SCRIPTS)
+
+# The outline, pin plan, partition placement, keep-out and grid come from
+# the hooks named in config.mk.
+ece_top-floorplan: ece_top-synth
+	@$(STAGE) $(BUILD)/ece_top/floorplan \
+	  'cp $(BUILD)/ece_top/synth/1_synth.odb $(BUILD)/ece_top/synth/1_synth.sdc $(BUILD)/ece_top/floorplan/ && \
+	   $(call orfs,ece_top,floorplan) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	     do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
+	   $(call check,ece_top,floorplan,$(BUILD)/ece_top/floorplan/2_floorplan.odb)' \
+	  $(BUILD)/ece_top/synth/stamp $(TOP_VIEWS) \
+	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS)
+
+ece_top-place: ece_top-floorplan
+	@$(STAGE) $(BUILD)/ece_top/place \
+	  'cp $(BUILD)/ece_top/floorplan/2_floorplan.odb $(BUILD)/ece_top/floorplan/2_floorplan.sdc $(BUILD)/ece_top/place/ && \
+	   $(call orfs,ece_top,place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	   $(call check,ece_top,place,$(BUILD)/ece_top/place/3_place.odb) && \
+	   $(call report,ece_top,place,$(BUILD)/ece_top/place/3_place.odb)' \
+	  $(BUILD)/ece_top/floorplan/stamp $(TOP_VIEWS) \
+	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(PLACE_SCRIPTS)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+# The placed top against the outline, keep-out, pin sides, orientation,
+# channel, layer and chain rules.
+ece_top-check: ece_top-place
+	$(CHECK_FP) --setup flow/ece_top/config.mk $(BUILD)/ece_top/place/3_place.odb
+
+# Each case must give its expected verdict, so every rule is seen to fail.
+check-floorplan-cases:
+	@grep -v '^#' $(FP_CASES)/cases.txt | grep . | while read -r design expect options; do \
+	  if $(CHECK_FP) $$options --lef $(FP_CASES)/cells.lef $(FP_CASES)/$$design \
+	       > $(BUILD)/floorplan_case.log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	  grep -E '^FAIL' $(BUILD)/floorplan_case.log | sed 's/^/    /' || true; \
+	  if [[ $$verdict != $$expect ]]; then \
+	    echo "check-floorplan-cases: $$design $$options gave $$verdict, expected $$expect"; exit 1; \
+	  fi; \
+	  echo "$$design $$options: $$verdict as expected"; \
+	done
