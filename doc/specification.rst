@@ -499,10 +499,11 @@ are up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0) and up(r0),
 which is 10N operations, and the run repeats them with a solid and a
 checkerboard background for 20N. A 256-word macro takes 20 x 256 = 5,120
 cycles and the 64-word schedule macro 1,280, so the slices set the length.
-The start and done handshakes and the compare pipeline add a few tens of
-cycles against the 8,000-cycle budget, which leaves about 2,850 cycles. The
-measured count is read from BIST_CYCLES and comes from the ``bist`` testbench
-run and the gate-level BIST simulation.
+A slice engine adds three cycles of start and compare pipeline, and the
+controller three cycles of handshake, so a run takes exactly 5,126 core
+cycles from the START write taking effect to DONE. BIST_CYCLES reads that
+value after every run, which leaves 2,874 cycles of the 8,000-cycle budget.
+The ``bist`` testbench run checks the exact count.
 
 The BIST register map is given in the interface specification, section 4.
 BIST overwrites every macro, so afterwards every slot is FREE and software

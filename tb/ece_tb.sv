@@ -639,7 +639,7 @@ module ece_tb;
     rd(REG_BIST_CYCLES, bist_cycles);
     check(bist_cycles[15:0] > 16'd0 && real'(bist_cycles[15:0]) <= ($realtime - started) / period_ns,
           $sformatf("%s: BIST_CYCLES %0d against %0.0f cycles seen", what, bist_cycles[15:0], ($realtime - started) / period_ns));
-    check(bist_cycles[15:0] >= 16'd5120, $sformatf("%s: BIST_CYCLES %0d, short of March C- with two backgrounds on 256 words", what, bist_cycles[15:0]));
+    check(bist_cycles[15:0] == 16'd5126, $sformatf("%s: BIST_CYCLES %0d, not the 5126 of March C- with two backgrounds on 256 words", what, bist_cycles[15:0]));
     $display("NOTE %s: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h, %0d cycles", what, bist_status, fail0, fail1, bist_cycles[15:0]);
   endtask
 
