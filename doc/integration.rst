@@ -108,9 +108,13 @@ parity of every open stripe. Software recovers as follows:
 1. Read ID until the read completes without ``apb_slverr``.
 2. Write the four base registers again.
 3. Write EPOCH with a new value, different from the epochs of the requests
-   that the controller may still owe. The next value modulo 4 after the one
-   last written is enough, unless more than three core resets fall within
-   the controller's load latency.
+   that the controller may still owe. A value may be used again only after
+   the controller has returned every request issued under it. The engine
+   has at most 8 requests outstanding (up to 1,024 beats), so the
+   controller states its worst-case time to return them, and software
+   spaces the resets that would reuse a value by at least that time. The
+   next value modulo 4 after the one last written is enough when no more
+   than three core resets fall within that time.
 4. Rebuild the parity of every stripe that may have been open, which is
    every stripe with a chunk sent since the last completed drain. Software
    computes the parity from the data and writes it, and writes the stripe's

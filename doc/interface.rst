@@ -291,6 +291,8 @@ following cases:
 * an unmapped offset,
 * any access while the core domain is in reset,
 * a write to SCHED_ADDR or SCHED_DATA0..7 while ENABLE is 1 or BIST is active,
+* a write to EPOCH, PARITY_BASE_LO/HI or RECORD_BASE_LO/HI while ENABLE is 1
+  or STATUS.IDLE is 0,
 * a write of 1 to BIST_CTRL.START while STATUS.IDLE is 0, ENABLE is 1 or BIST
   is active,
 * a write to CTRL that sets ENABLE while BIST is active.
@@ -530,11 +532,10 @@ ENABLE is set again use the new entries.
 6.8 Base and epoch writes during traffic
 ----------------------------------------
 
-The base and EPOCH registers are not protected. Software writes them only
-while STATUS.IDLE is 1. If a base is written while IDLE is 0, each request and
-flush beat formed around the write may use either the old or the new base. An EPOCH
-written while loads are outstanding makes their beats unexpected, so they
-are discarded and the sequencer waits for them without end.
+A write to EPOCH or to a base register while ENABLE is 1 or STATUS.IDLE is 0
+is refused with ``apb_slverr`` and changes nothing, because a changed epoch
+would discard the data of outstanding loads and a changed base would split
+a stripe's requests across two regions. Reads are always allowed.
 
 6.9 BIST start while busy
 -------------------------

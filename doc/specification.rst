@@ -444,16 +444,54 @@ are a main job of the engine. They are:
    merged, and no slot is reused before its flush has been accepted.
 7. A CLEAR of a slot precedes every other operation on that slot.
 
-These rules are checked before the sequencer and slice control are written,
-in two Murphi models run by ``make model`` with rumur. The message model
-holds two stripes, one or two slots, two beats a chunk, one slice, the DRAM
-contents and a core reset. The pipeline model holds the directory, the slot
+These rules are checked in two Murphi models run by ``make model`` with
+rumur. The message model holds two stripes, one or two slots, two-beat
+chunks, one slice, the DRAM contents, load tags with a two-valued epoch and
+a core reset at any point. The pipeline model holds the directory, the slot
 valid bits and the read-to-write window cycle by cycle, with the stalls and
 the forwarding stated above. Both check the parity data (DRAM and buffer
 equal the XOR of every admitted delta), version order, slot ownership and
-deadlock. The states explored, the counterexamples found and what each model
-leaves out are entered in this section from the model runs, and every
-counterexample becomes a testbench run.
+deadlock. The runs below were made with 4 threads.
+
+========================== ============ ========
+Model run                  States       Time
+========================== ============ ========
+messages, one slot         660,112      6 s
+messages, two slots        10,352,560   204 s
+pipeline, one slot         129,308      13 s
+pipeline, two slots        2,425,590    62 s
+========================== ============ ========
+
+The models found four faults in the rules as first written. Each is now a
+rule of this specification and a check in the testbench.
+
+8. A slot is clean free only when every one of its loads has been merged
+   into the slices. Counting a load as done when its request retires let a
+   dropped stripe's last beats, still in the merge buffer, land in the next
+   stripe's slot.
+9. A drain ends when every slot is FREE, no load, merge or flush is
+   outstanding and no granted chunk is open or unreleased. A first beat held
+   at the hold stage does not count, so that a drain started behind it
+   ends. IDLE stays 0 while the beat is held. No slot is allocated while
+   ENABLE is 0 or a drain runs.
+10. A slot's load requests are issued only after its CLEAR has left the
+    hold stage, so that no merge reaches the slot ahead of its CLEAR.
+11. The record beat of a flush is pushed only after the last READ's data is
+    in the flush FIFO, and READs in flight count against the FIFO's credit.
+
+The models also settled three points. An EPOCH value may be used again only
+after the controller has returned every request issued under it, so EPOCH
+and the base registers are writable only while ENABLE is 0 and IDLE is 1.
+The service window sets latency and throughput only, since the pipeline
+model is free of deadlock with no window. The flush victim is never the
+stripe whose first beat is held at the hold stage while another slot is
+releasable.
+
+Both models use one slice, two stripes, two-beat chunks of one-bit beats,
+at most one nonzero delta, and versions and epochs modulo 2. The message
+model leaves out timing, the parity rule, APB, BIST and the schedule. The
+pipeline model leaves out resets, drain, ENABLE, tags and completions, and
+counts time at the slice's control ports without the top's bus stages.
 
 8 Memories and buffer slots
 ===========================
