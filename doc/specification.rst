@@ -356,9 +356,11 @@ to the port register. READs are issued only against free FIFO credits.
 
 A write of 1 to CTRL.DRAIN clears ENABLE and stops new grants. The open
 chunk finishes, outstanding loads are merged, every dirty slot is flushed
-and every clean slot is freed. DRAINING clears and IDLE sets together, when
-every slot is FREE and nothing is outstanding, including completions not
-yet accepted by the host.
+and every clean slot is freed. DRAINING clears when every slot is FREE.
+IDLE sets when, in addition, no beat is held or in the pipeline and every
+completion has been accepted by the host. A first beat held at the hold
+stage therefore keeps IDLE at 0 after DRAINING has cleared, and BIST stays
+refused until the held chunk has been sent and completed.
 
 6 Sharing of operation cycles
 =============================

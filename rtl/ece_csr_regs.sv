@@ -190,6 +190,7 @@ module ece_csr_regs #(
   logic refuse_schedule;
   logic refuse_start;
   logic refuse_enable;
+  logic refuse_config;
   logic refuse;
   logic commit;
 
@@ -198,7 +199,13 @@ module ece_csr_regs #(
   assign refuse_schedule = (hit_sched_addr | hit_sched_data) & schedule_locked;
   assign refuse_start    = hit_bist_ctrl & start_bit & (~st_idle | enable | bist_active);
   assign refuse_enable   = hit_ctrl & access_wdata[0] & bist_active;
-  assign refuse          = ~mapped | (access_write & (refuse_schedule | refuse_start | refuse_enable));
+
+  // A new epoch or base under outstanding loads or open stripes would
+  // misdirect the load queue, so these registers change only while the
+  // engine is disabled and idle.
+  assign refuse_config   = (hit_epoch | hit_parity_low | hit_parity_high | hit_record_low | hit_record_high) & (enable | ~st_idle);
+
+  assign refuse          = ~mapped | (access_write & (refuse_schedule | refuse_start | refuse_enable | refuse_config));
   assign commit          = access & access_write & ~refuse;
 
   assign bist_request = commit & hit_bist_ctrl & start_bit;

@@ -154,6 +154,26 @@ module ece_sequencer #(
   endfunction
 
   // ----------------------------------------------------------------------------
+  // Directory lookup
+  // ----------------------------------------------------------------------------
+
+  logic [SLOTS-1:0] hit_slot;
+  logic [SLOTS-1:0] held_slot;
+  logic             head_start;
+  logic             head_rest;
+
+  assign head_start = head_valid && head_first;
+  assign head_rest  = head_valid && !head_first;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      hit_slot[s] = resident[s] && (stripe[s] == head_stripe);
+    end
+  end
+
+  assign held_slot = head_start ? hit_slot : '0;
+
+  // ----------------------------------------------------------------------------
   // Allocation and flush choice
   // ----------------------------------------------------------------------------
 
@@ -162,28 +182,29 @@ module ece_sequencer #(
   logic [SLOTS-1:0] free_slots;
   logic [SLOTS-1:0] lowest_free;
   logic [SLOTS-1:0] alloc_pick;
+  logic [SLOTS-1:0] flush_other;
   logic [SLOTS-1:0] flush_pick;
   logic             flush_go;
-  logic [SLOTS-1:0] flush_go_slot;
+  logic             flush_takes_held;
 
   assign free_slots  = ~resident;
   assign lowest_free = free_slots & ~(free_slots - SLOTS'(1));
   assign alloc_pick  = (free_slots != '0) ? lowest_free : pick_oldest(clean);
-  assign flush_pick  = pick_oldest(releasable);
 
-  assign flush_go      = !flush_active && (releasable != '0) && ((clean_free == '0) || draining);
-  assign flush_go_slot = flush_go ? flush_pick : '0;
+  // Flushing the slot of a waiting first beat would turn its hit into a miss,
+  // so that slot is the victim only when no other slot is releasable.
+  assign flush_other      = releasable & ~held_slot;
+  assign flush_pick       = (flush_other != '0) ? pick_oldest(flush_other) : releasable;
+  assign flush_go         = !flush_active && (releasable != '0) && ((clean_free == '0) || draining);
+  assign flush_takes_held = flush_go && (flush_other == '0);
 
   // ----------------------------------------------------------------------------
-  // Directory lookup and grant
+  // Grant
   // ----------------------------------------------------------------------------
 
-  logic [SLOTS-1:0] hit_slot;
   logic [SLOTS-1:0] ready_slot;
   logic [SLOTS-1:0] version_match;
   logic             hit;
-  logic             head_start;
-  logic             head_rest;
   logic             window_hold;
   logic             admit;
   logic             grant;
@@ -193,24 +214,20 @@ module ece_sequencer #(
   logic             rest_issue;
   logic             rest_drop;
 
-  assign head_start   = head_valid && head_first;
-  assign head_rest    = head_valid && !head_first;
-
-  // A slot whose flush starts in this cycle is treated as flushing, so a grant
-  // and the flush start never meet on one slot.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      hit_slot[s]      = resident[s] && (stripe[s] == head_stripe);
       version_match[s] = (version[s] == head_version);
-      ready_slot[s]    = hit_slot[s] && !record_wait[s] && !flushing[s] && !flush_go_slot[s];
+      ready_slot[s]    = hit_slot[s] && !record_wait[s] && !flushing[s];
     end
   end
 
   // A chunk's first beat goes at cycle parity 0 and only outside a service
-  // window, with a completion entry free.
+  // window, with a completion entry free. A flush that starts on the hit
+  // slot in this cycle holds the beat, so the grant and the flush start never
+  // meet on one slot.
   assign hit         = (hit_slot != '0);
   assign window_hold = ((window_state == WINDOW_IDLE) && service_ready) || (window_state == WINDOW_OPEN);
-  assign admit       = head_start && cfg_enable && !draining && !cpl_full && !window_hold && !parity;
+  assign admit       = head_start && cfg_enable && !draining && !cpl_full && !window_hold && !parity && !flush_takes_held;
   assign grant       = admit && ((ready_slot & version_match) != '0);
   assign drop        = admit && ((ready_slot & ~version_match) != '0);
   assign allocate    = head_start && cfg_enable && !draining && !hit && (clean_free != '0);
@@ -369,18 +386,25 @@ module ece_sequencer #(
   // Flush control
   // ----------------------------------------------------------------------------
 
+  // The victim's stripe and version are read from the registered slot one
+  // cycle after the choice, which keeps the lookup off that path. The entry
+  // cannot change in between, because a flushing slot takes no grant, record
+  // or allocation.
   logic [2:0] flush_index;
+  logic       flush_fetch;
 
   assign flush_index = encode(flush_pick);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
+      flush_fetch  <= 1'b0;
       flush_start  <= 1'b0;
       read_index   <= '0;
       credit       <= 4'(FLUSH_CREDITS);
     end else begin
-      flush_start <= flush_go;
+      flush_fetch <= flush_go;
+      flush_start <= flush_fetch;
       if (flush_go) begin
         flush_active <= 1'b1;
         flush_slot   <= flush_index;
@@ -395,9 +419,9 @@ module ece_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    if (flush_go) begin
-      flush_stripe  <= stripe[flush_index];
-      flush_version <= version[flush_index];
+    if (flush_fetch) begin
+      flush_stripe  <= stripe[flush_slot];
+      flush_version <= version[flush_slot];
     end
   end
 
