@@ -65,7 +65,8 @@
       "+test=evict",
       "+test=rewrite",
       "+test=parity",
-      "+test=cases"
+      "+test=cases",
+      "+test=merge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -66,7 +66,8 @@
       "+test=evict",
       "+test=rewrite",
       "+test=parity",
-      "+test=cases"
+      "+test=cases",
+      "+test=merge"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_xor"

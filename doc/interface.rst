@@ -552,10 +552,11 @@ reloaded before ENABLE is set.
 After a write of 1 to CTRL.DRAIN, ENABLE is 0 and no chunk is granted. The
 open chunk finishes, outstanding loads are merged, every dirty slot is
 flushed and every clean slot is freed. DRAINING reads 1 until every slot is
-FREE, nothing is outstanding and every completion has been accepted, and
-IDLE then reads 1. A drain therefore does not end while ``cpl_ready`` is
-held low. No chunk is granted while a drain runs, even if ENABLE is set
-again during it. The order in which slots are flushed is free.
+FREE. IDLE reads 1 once, in addition, no beat is held or in the pipeline and
+every completion has been accepted, so IDLE stays 0 while ``cpl_ready`` is
+held low or a first beat is held. No chunk is granted while a drain runs,
+even if ENABLE is set again during it. The order in which slots are flushed
+is free.
 
 6.11 Core reset in mid-traffic
 ------------------------------

@@ -389,6 +389,45 @@ module ece_tb;
     idle_reached();
   endtask
 
+  // EPOCH and the base registers are refused while ENABLE is 1 or IDLE is 0.
+  // A write that gets through is undone, so that the rest of the run keeps
+  // its meaning.
+  task automatic config_refused(input string what);
+    bit [11:0] offset[5];
+    bit [31:0] held[5];
+    bit [31:0] mask[5];
+    bit [31:0] flip[5];
+    bit [31:0] value;
+    offset = '{REG_EPOCH, REG_PBASE_LO, REG_PBASE_HI, REG_RBASE_LO, REG_RBASE_HI};
+    held   = '{{30'h0, epoch}, parity_base[31:0], {24'h0, parity_base[39:32]}, record_base[31:0], {24'h0, record_base[39:32]}};
+    mask   = '{32'h0000_0003, 32'hFFFF_F000, 32'h0000_00FF, 32'hFFFF_FFE0, 32'h0000_00FF};
+    flip   = '{32'h0000_0003, 32'h0040_1000, 32'h0000_0081, 32'h0000_0120, 32'h0000_0042};
+    foreach (offset[i]) begin
+      wr_refused(offset[i], held[i] ^ flip[i], what);
+      rd(offset[i], value);
+      check((value & mask[i]) == (held[i] & mask[i]), $sformatf("%s: register %03h reads %08h after a refused write, expected %08h", what, offset[i], value, held[i] & mask[i]));
+      if ((value & mask[i]) != (held[i] & mask[i]))
+        wr(offset[i], held[i]);
+    end
+  endtask
+
+  // No flush open and no load beat owed for a while
+  task automatic wait_quiet(input int limit_cycles, input string what);
+    int waited;
+    int calm;
+    waited = 0;
+    calm   = 0;
+    while (calm < 40 && waited < limit_cycles) begin
+      @(posedge clk);
+      waited++;
+      if (u_ddr.flush_stripe < 0 && u_ddr.pending_beats() == 0 && u_ddr.outstanding == 0)
+        calm++;
+      else
+        calm = 0;
+    end
+    check(calm >= 40, $sformatf("%s: flushes or loads still running after %0d cycles", what, limit_cycles));
+  endtask
+
   // --------------------------------------------------------------------------
   // Stripes and chunks
   // --------------------------------------------------------------------------
@@ -596,6 +635,8 @@ module ece_tb;
         last_id = id;
       end
     end
+    repeat (300) @(posedge clk);
+    config_refused("hit stream");
     wait_host(20000, "hit stream");
     gbps = gbps_of(first_id + 1, last_id, beats, cycles);
     $display("NOTE workload: %0d beats in %0d cycles over chunks %0d to %0d", beats, cycles, first_id + 1, last_id);
@@ -643,6 +684,73 @@ module ece_tb;
     $display("NOTE %s: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h, %0d cycles", what, bist_status, fail0, fail1, bist_cycles[15:0]);
   endtask
 
+  // A first beat held at the hold stage when a drain begins: the drain still
+  // ends with every dirty stripe flushed, IDLE stays 0 and BIST is refused
+  // while the beat is held, and the chunk goes on once ENABLE is set again.
+  // The caller has made the hold (ld_req_ready or cpl_ready held low); both
+  // are let go once the drain has been seen running.
+  task automatic drain_behind_held_beat(input string what, input int stripe, input int entry, input int dirty[$]);
+    int        id;
+    bit [31:0] status;
+    realtime   give_up;
+    longint    last_flush;
+
+    id = send_next(stripe, entry);
+    while (!u_host.first_cycle.exists(id))
+      @(posedge clk);
+    repeat (40) @(posedge clk);
+    check(!u_host.beat_cycle.exists(BEATS * id + 2), $sformatf("%s: the chunk was not held", what));
+    wr(REG_CTRL, 32'h2);
+    read_status(status);
+    check(status[1] && !status[0], $sformatf("%s: STATUS %08h at the start of the drain", what, status));
+    wr_refused(REG_BIST_CTRL, 32'h1, $sformatf("%s: BIST START during the drain", what));
+    config_refused($sformatf("%s: drain running", what));
+    u_ddr.request_hold = 1'b0;
+
+    // With completions still waiting for the host, IDLE stays 0 after the
+    // last flush, whether or not DRAINING has cleared
+    if (u_host.cpl_hold) begin
+      foreach (dirty[i]) begin
+        give_up = $realtime + 20000.0;
+        while (!(u_ddr.flush_end_cycle.exists(dirty[i]) && u_ddr.flush_end_cycle[dirty[i]] > u_host.first_cycle[id]) && $realtime < give_up)
+          @(posedge clk);
+      end
+      repeat (100) @(posedge clk);
+      last_flush = 0;
+      foreach (dirty[i])
+        if (u_ddr.flush_end_cycle.exists(dirty[i]) && u_ddr.flush_end_cycle[dirty[i]] > last_flush)
+          last_flush = u_ddr.flush_end_cycle[dirty[i]];
+      read_status(status);
+      check(!status[0] && expected.size() > 1,
+            $sformatf("%s: STATUS %08h at cycle %0d, after the last flush (cycle %0d) with %0d completions not accepted, expected IDLE 0",
+                      what, status, u_host.cycle, last_flush, expected.size() - 1));
+    end
+    u_host.cpl_hold = 1'b0;
+
+    // DRAINING clears with the beat still held
+    give_up = $realtime + 200000.0;
+    do
+      read_status(status);
+    while (status[1] && $realtime < give_up);
+    check(!status[1], $sformatf("%s: STATUS %08h, the drain did not end behind the held beat", what, status));
+    check(!status[0] && status[11:8] == 4'd0, $sformatf("%s: STATUS %08h after the drain, expected IDLE 0 and no slot resident", what, status));
+    check(expected.size() == 1, $sformatf("%s: %0d completions outstanding after the drain, expected only the held chunk's", what, expected.size()));
+    foreach (dirty[i])
+      check(u_ddr.flushes_of.exists(dirty[i]) && u_ddr.flush_end_cycle[dirty[i]] > u_host.first_cycle[id],
+            $sformatf("%s: dirty stripe %06h was not flushed by the drain", what, dirty[i]));
+    check(u_ddr.flush_stripe < 0, $sformatf("%s: a flush is still open after the drain", what));
+    wr_refused(REG_BIST_CTRL, 32'h1, $sformatf("%s: BIST START with a first beat held", what));
+    config_refused($sformatf("%s: first beat held", what));
+    rd_expect(REG_STATUS, 32'h0, 32'h0000_0F07, $sformatf("%s: STATUS with the beat held", what));
+    rd_expect(REG_CTRL, 32'h0, 32'h3, $sformatf("%s: CTRL with the beat held", what));
+    check(!u_host.beat_cycle.exists(BEATS * id + 2), $sformatf("%s: the held chunk went on with ENABLE clear", what));
+
+    // ENABLE again: the chunk misses, loads the drained stripe and completes
+    wr(REG_CTRL, 32'h1);
+    wait_host(20000, what);
+    wait_completions(2000, what);
+  endtask
+
   task automatic test_bist();
     int        entries[$];
     int        stripes[$];
@@ -679,12 +787,27 @@ module ece_tb;
     wr_refused(REG_BIST_CTRL, 32'h1, "BIST START while ENABLE is set");
     rd_expect(REG_SCHED_ADDR, 32'h34, 32'h3F, "SCHED_ADDR after a refused write");
     rd_expect(REG_CTRL, 32'h1, 32'h3, "CTRL with ENABLE");
+    config_refused("ENABLE set");
+
+    // Drain behind a first beat that waits for its record
+    wait_host(20000, "traffic before the held miss");
+    wait_loads(20000, "traffic before the held miss");
+    stripes.push_back(new_stripe());
+    u_ddr.request_hold = 1'b1;
+    drain_behind_held_beat("miss held for its record", stripes[stripes.size() - 1], entries[2], stripes[0:0]);
+
+    // Drain behind a first beat that waits for a completion entry
+    wait_host(20000, "traffic before the held hit");
+    u_host.cpl_hold = 1'b1;
+    for (int k = 0; k < 4; k++)
+      void'(send_next(stripes[k % 2 ? 0 : stripes.size() - 1], entries[k]));
+    drain_behind_held_beat("hit held for a completion entry", stripes[0], entries[1], '{stripes[0], stripes[1]});
 
     // BIST refused until the drain has reached IDLE
     stripes.push_back(new_stripe());
-    void'(send_next(stripes[1], entries[1]));
+    void'(send_next(stripes[$], entries[1]));
     stripes.push_back(new_stripe());
-    void'(send_next(stripes[2], entries[3]));
+    void'(send_next(stripes[$], entries[3]));
     wait_host(20000, "traffic before BIST");
     wr(REG_CTRL, 32'h2);
     wr_refused(REG_BIST_CTRL, 32'h1, "BIST START during a drain");
@@ -697,7 +820,7 @@ module ece_tb;
     // A waiting first beat stays refused through the run
     stripes.push_back(new_stripe());
     u_host.set_mark();
-    void'(send_next(stripes[3], entries[3]));
+    void'(send_next(stripes[$], entries[3]));
     run_bist("BIST", bist_status, fail0, fail1, bist_cycles);
     check(bist_status[1] && fail0 == 32'h0 && fail1[0] == 1'b0, $sformatf("BIST failed: FAIL0 %08h FAIL1 %08h", fail0, fail1));
     check(bist_cycles[15:0] <= 16'd8000, $sformatf("BIST took %0d cycles", bist_cycles[15:0]));
@@ -726,7 +849,7 @@ module ece_tb;
     load_entries(entries);
     enable_with_waiting_beat("BIST");
     void'(send_next(stripes[0], entries[2]));
-    void'(send_next(stripes[3], entries[1], 0, -1, 3));
+    void'(send_next(stripes[$], entries[1], 0, -1, 3));
     void'(send_next(stripes[1], entries[0]));
     wait_host(20000, "traffic after BIST");
     drain("BIST");
@@ -822,6 +945,7 @@ module ece_tb;
     int group[$];
     int id;
     int stale_at_enable;
+    int stale_second;
 
     entries = '{6'h02, 6'h0D, 6'h17, 6'h21, 6'h2E, 6'h3A};
     group.push_back(new_stripe());
@@ -908,7 +1032,57 @@ module ece_tb;
     void'(send_next(group[1], pick_entry(entries)));
     wait_host(40000, "after reset mid-chunk");
     drain("after reset mid-chunk");
-    check(core_resets_seen == 4, $sformatf("%0d core resets seen", core_resets_seen));
+
+    // Two resets in quick succession while the controller still owes beats
+    // of both earlier epochs; the third epoch is one that no owed request has
+    wr(REG_CTRL, 32'h1);
+    u_ddr.latency_min    = 150;
+    u_ddr.latency_max    = 250;
+    u_ddr.load_valid_pct = 20;
+    group.delete();
+    for (int s = 0; s < 3; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries)));
+    end
+    while (u_ddr.outstanding < 6)
+      @(posedge clk);
+    group.delete();
+    group.push_back(new_stripe());
+    core_reset_cycle("first of two resets", 10, group[0], entries[4]);
+    configure(2'd2);
+    enable_with_waiting_beat("first of two resets");
+    while (u_ddr.outstanding < 3)
+      @(posedge clk);
+    group.delete();
+    group.push_back(new_stripe());
+    core_reset_cycle("second of two resets", 10, group[0], entries[5]);
+    check(u_ddr.pending_of_epoch(2'd1) > 0 && u_ddr.pending_of_epoch(2'd2) > 0,
+          $sformatf("second of two resets: %0d beats of epoch 1 and %0d of epoch 2 owed, expected both",
+                    u_ddr.pending_of_epoch(2'd1), u_ddr.pending_of_epoch(2'd2)));
+    configure(2'd3);
+    stale_at_enable = u_ddr.stale_of_epoch[1];
+    stale_second    = u_ddr.stale_of_epoch[2];
+    check(u_ddr.pending_of_epoch(2'd1) > 0 && u_ddr.pending_of_epoch(2'd2) > 0,
+          $sformatf("third epoch: %0d beats of epoch 1 and %0d of epoch 2 still owed at ENABLE, expected both",
+                    u_ddr.pending_of_epoch(2'd1), u_ddr.pending_of_epoch(2'd2)));
+    enable_with_waiting_beat("second of two resets");
+    u_ddr.load_valid_pct = 80;
+
+    // Every new request is also answered late under both earlier epochs, with
+    // its own slot and kind, ahead of its own beats
+    u_ddr.echo_epochs = '{2'd1, 2'd2};
+    for (int s = 1; s < 4; s++) begin
+      group.push_back(new_stripe());
+      void'(send_next(group[s], pick_entry(entries), 0, -1, s == 2));
+    end
+    void'(send_next(group[0], pick_entry(entries)));
+    void'(send_next(group[2], pick_entry(entries)));
+    wait_host(40000, "after two resets");
+    u_ddr.echo_epochs.delete();
+    check(u_ddr.stale_of_epoch[1] > stale_at_enable && u_ddr.stale_of_epoch[2] > stale_second,
+          "after two resets: beats of both earlier epochs did not come back under the third");
+    drain("after two resets");
+    check(core_resets_seen == 6, $sformatf("%0d core resets seen", core_resets_seen));
     finish_run();
   endtask
 
@@ -1212,6 +1386,146 @@ module ece_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Slot reuse behind late merges, fast loads during a flush, flush tails
+  // --------------------------------------------------------------------------
+
+  // A dropped chunk of stripe B takes the last clean free slot, which starts
+  // an eviction, and stripe A misses while B's last load beats are owed.
+  // Hold mode 0 offers B's last beats some cycles after A is sent, with the
+  // eviction held back. Mode 1 offers them during a hit chunk sent ahead of
+  // A, so that they wait in the merge buffer when A arrives. Mode 2 lets the
+  // eviction stream and answers A's loads within two cycles.
+  int reuse_streaming = 0;
+
+  task automatic reuse_round(input int mode, input int delay, input int entries[$], inout int recent, inout int dropped[$]);
+    int     stripe_a;
+    int     stripe_b;
+    int     id_a;
+    int     id_c;
+    int     requests;
+    longint released;
+    string  what;
+
+    what = $sformatf("reuse mode %0d delay %0d", mode, delay);
+    wait_quiet(20000, what);
+    stripe_b = new_stripe();
+    stripe_a = new_stripe();
+    dropped.push_back(stripe_b);
+    if (mode == 2) begin
+      u_ddr.latency_min     = 0;
+      u_ddr.latency_max     = 1;
+      u_ddr.flush_ready_pct = 60;
+    end
+    else begin
+      u_ddr.latency_min     = 8;
+      u_ddr.latency_max     = 24;
+      u_ddr.flush_ready_pct = 100;
+      u_ddr.flush_hold      = 1'b1;
+      u_ddr.hold_at_beats   = mode == 0 ? 1 + delay % 3 : 3;
+    end
+    requests = u_ddr.requests;
+    void'(send(stripe_b, pick_entry(entries), upcoming(stripe_b) - 16'd1));
+
+    // A is sent once B's loads are all but done
+    if (mode == 2) begin
+      while (u_ddr.requests < requests + 5 || u_ddr.pending_beats() > 0 || u_ddr.outstanding > 0)
+        @(posedge clk);
+      repeat (delay) @(posedge clk);
+      id_a = send_next(stripe_a, pick_entry(entries));
+      released = u_host.cycle;
+    end
+    else begin
+      while (!u_ddr.load_hold)
+        @(posedge clk);
+      if (mode == 1) begin
+        id_c = send_next(recent, pick_entry(entries));
+        id_a = send_next(stripe_a, pick_entry(entries));
+        while (!u_host.first_cycle.exists(id_c))
+          @(posedge clk);
+      end
+      else begin
+        id_a = send_next(stripe_a, pick_entry(entries));
+      end
+      repeat (delay) @(posedge clk);
+      u_ddr.load_hold = 1'b0;
+      released = u_host.cycle;
+    end
+
+    // The eviction resumes once A has its slot, or after a while
+    while (!u_host.first_cycle.exists(id_a) || (!u_host.beat_cycle.exists(BEATS * id_a + 2) && u_host.cycle < released + 800))
+      @(posedge clk);
+    if (u_ddr.flush_stripe >= 0 && mode == 2)
+      reuse_streaming++;
+    $display("NOTE %s: A's first beat at cycle %0d, B's last beats offered at %0d, A's beat 2 at %0d, flush %s",
+             what, u_host.first_cycle[id_a], released,
+             u_host.beat_cycle.exists(BEATS * id_a + 2) ? u_host.beat_cycle[BEATS * id_a + 2] : -1,
+             u_ddr.flush_stripe >= 0 ? "open" : "closed");
+    u_ddr.flush_hold = 1'b0;
+    wait_host(20000, what);
+    recent = stripe_a;
+  endtask
+
+  task automatic test_merge();
+    int entries[$];
+    int warm[$];
+    int dropped[$];
+    int recent;
+    int stripe;
+
+    entries = '{6'h06, 6'h11, 6'h1D, 6'h2A, 6'h36, 6'h3D};
+    warm.push_back(new_stripe());
+    void'(send_next(warm[0], entries[0]));
+    power_up();
+    configure(2'd2);
+    load_entries(entries);
+    enable_with_waiting_beat("power-up");
+
+    // Every slot but one dirty
+    for (int s = 1; s < num_slots - 1; s++) begin
+      warm.push_back(new_stripe());
+      void'(send_next(warm[s], pick_entry(entries)));
+    end
+    wait_host(40000, "warm-up");
+    wait_loads(20000, "warm-up");
+    recent = warm[warm.size() - 1];
+
+    // The last beats of B offered around A's arrival at the hold stage
+    for (int delay = 0; delay < 7; delay++)
+      reuse_round(0, delay, entries, recent, dropped);
+    foreach (dropped[i])
+      check(!u_ddr.flushes_of.exists(dropped[i]), $sformatf("stripe %06h with only a dropped chunk was flushed", dropped[i]));
+
+    // The last beats of B taken into the merge buffer behind a hit chunk
+    reuse_round(1, 60, entries, recent, dropped);
+    reuse_round(1, 122, entries, recent, dropped);
+    reuse_round(1, 126, entries, recent, dropped);
+
+    // A's record and parity returned within two cycles while an eviction
+    // streams, with the flush port stalled near the end of each flush
+    u_ddr.tail_stall_cycles = 24;
+    u_ddr.tail_stall_from   = 500;
+    for (int delay = 0; delay < 40; delay += 13)
+      reuse_round(2, delay, entries, recent, dropped);
+    check(reuse_streaming > 0, "no miss with fast loads met a streaming eviction");
+
+    // Back-to-back misses with fast loads, every one waiting for an eviction
+    for (int k = 0; k < 4; k++) begin
+      stripe = new_stripe();
+      void'(send_next(stripe, pick_entry(entries), 0, -1, k % 2));
+    end
+    wait_host(20000, "back-to-back misses with fast loads");
+
+    u_ddr.latency_min     = 8;
+    u_ddr.latency_max     = 40;
+    u_ddr.flush_ready_pct = 80;
+    u_ddr.tail_stall_from = 510;
+    drain("merge");
+    foreach (dropped[i])
+      check(!u_ddr.flushes_of.exists(dropped[i]), $sformatf("stripe %06h with only a dropped chunk was flushed", dropped[i]));
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Case file from the Python reference model
   // --------------------------------------------------------------------------
 
@@ -1326,6 +1640,7 @@ module ece_tb;
       "rewrite":    begin limit_cycles = 80000;  test_rewrite();    end
       "parity":     begin limit_cycles = 60000;  test_parity();     end
       "cases":      begin limit_cycles = 80000;  test_cases();      end
+      "merge":      begin limit_cycles = 80000;  test_merge();      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -38,6 +38,11 @@ module ece_tb_ddr
   int  latency_max       = 40;
   bit  flush_hold        = 1'b0;   // fl_ready low while set
   bit  request_hold      = 1'b0;   // ld_req_ready low while set
+  bit  load_hold         = 1'b0;   // no new load beat offered while set
+  int  hold_at_beats     = -1;     // sets load_hold once this many beats of parity 3 are owed
+  int  tail_stall_cycles = 0;      // fl_ready low this long near the end of each flush
+  int  tail_stall_from   = 508;    // earliest parity beat count that starts the stall
+  bit [1:0] echo_epochs[$];        // a late beat of each of these epochs goes ahead of every request
 
   // --------------------------------------------------------------------------
   // Statistics read by the test
@@ -55,6 +60,8 @@ module ece_tb_ddr
   longint first_flush_cycle[int];  // first beat of the stripe's last flush
   longint flush_end_cycle[int];    // record beat of the stripe's last flush
   int     flushes_of[int];
+  int     stale_of_epoch[4];       // discarded beats by the epoch of their tag
+  longint hold_cycle       = 0;    // cycle at which hold_at_beats took effect
 
   // --------------------------------------------------------------------------
   // Returned load data, in request order
@@ -72,9 +79,21 @@ module ece_tb_ddr
   int         next_kind[8];
   int         slot_stripe[8];
   bit         flush_seen[512];
+  bit         flush_closed[int];   // record beat written, no load since
+  int         tail_stall_at    = -1;
+  int         tail_stall_left  = 0;
 
   function automatic int pending_beats();
     return pending.size();
+  endfunction
+
+  function automatic int pending_of_epoch(bit [1:0] value);
+    int count;
+    count = 0;
+    foreach (pending[i])
+      if (pending[i].tag[7:6] == value)
+        count++;
+    return count;
   endfunction
 
   function automatic int pick(int low, int high);
@@ -120,8 +139,10 @@ module ece_tb_ddr
 
     // Record first, then parity 0 to 3 of the same stripe
     check(int'(tag[2:0]) == next_kind[slot], $sformatf("slot %0d load kind %0d, expected kind %0d", slot, tag[2:0], next_kind[slot]));
-    if (tag[2:0] == 3'd4)
+    if (tag[2:0] == 3'd4) begin
       slot_stripe[slot] = stripe;
+      flush_closed.delete(stripe);
+    end
     else
       check(stripe == slot_stripe[slot], $sformatf("slot %0d parity load of stripe %06h after the record of stripe %06h", slot, stripe, slot_stripe[slot]));
     next_kind[slot] = (tag[2:0] == 3'd4) ? 0 : (tag[2:0] == 3'd3) ? 4 : int'(tag[2:0]) + 1;
@@ -135,6 +156,14 @@ module ece_tb_ddr
     // The beats are read now, so every earlier flush beat is seen
     count = (tag[2:0] == 3'd4) ? 1 : BEATS;
     due   = cycle + pick(latency_min, latency_max);
+    foreach (echo_epochs[e]) begin
+      item.tag   = {echo_epochs[e], tag[5:0]};
+      item.data  = pattern({24'h0EC0, cycle[15:0], tag});
+      item.last  = 1'b1;
+      item.stale = 1'b1;
+      item.due   = due;
+      pending.push_back(item);
+    end
     for (int b = 0; b < count; b++) begin
       item.tag   = tag;
       item.data  = dram_read(addr + 40'(32 * b));
@@ -160,9 +189,13 @@ module ece_tb_ddr
       fail($sformatf("flush beat at %010h outside both DRAM regions", addr));
       return;
     end
+    // A flushed stripe is flushed again only after it has been loaded again
+    if (flush_stripe < 0 && flush_closed.exists(stripe))
+      fail($sformatf("flush beat %010h of stripe %06h after the record beat of its flush, with no load since", addr, stripe));
     if (flush_stripe < 0) begin
       flush_stripe = stripe;
       flush_count  = 0;
+      tail_stall_at = tail_stall_cycles > 0 ? pick(tail_stall_from, 4 * BEATS) : -1;
       foreach (flush_seen[i])
         flush_seen[i] = 1'b0;
       flushed_parity.delete();
@@ -176,6 +209,8 @@ module ece_tb_ddr
       flush_seen[128*kind + beat] = 1'b1;
       flushed_parity[128*kind + beat] = data;
       flush_count++;
+      if (flush_count == tail_stall_at)
+        tail_stall_left = pick(1, tail_stall_cycles);
     end
     else begin
       check(last, $sformatf("record beat %010h without fl_last", addr));
@@ -185,6 +220,7 @@ module ece_tb_ddr
         check_flush(stripe, data);
       flushes++;
       flush_end_cycle[stripe] = cycle;
+      flush_closed[stripe]    = 1'b1;
       if (flushes_of.exists(stripe))
         flushes_of[stripe]++;
       else
@@ -263,17 +299,32 @@ module ece_tb_ddr
       load_beat_t item;
       item = pending.pop_front();
       load_beats++;
-      if (item.stale)
+      if (item.stale) begin
         stale_beats++;
+        stale_of_epoch[item.tag[7:6]]++;
+      end
       else if (item.last)
         outstanding--;
     end
 
+    // The last beats owed are kept back when the test asks for it
+    if (hold_at_beats >= 0 && pending.size() > 0 && pending.size() <= hold_at_beats && pending[$].tag[2:0] == 3'd3) begin
+      load_hold     = 1'b1;
+      hold_at_beats = -1;
+      hold_cycle    = cycle;
+    end
+
     // Drive the next cycle
     ld_req_ready <= !request_hold && chance(request_ready_pct);
-    fl_ready     <= !flush_hold && chance(flush_ready_pct);
+    if (tail_stall_left > 0) begin
+      fl_ready <= 1'b0;
+      tail_stall_left--;
+    end
+    else begin
+      fl_ready <= !flush_hold && chance(flush_ready_pct);
+    end
     if (!(ld_valid && !ld_ready)) begin
-      if (pending.size() > 0 && pending[0].due <= cycle && chance(load_valid_pct)) begin
+      if (!load_hold && pending.size() > 0 && pending[0].due <= cycle && chance(load_valid_pct)) begin
         ld_valid <= 1'b1;
         ld_tag   <= pending[0].tag;
         ld_data  <= pending[0].data;
