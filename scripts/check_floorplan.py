@@ -78,11 +78,22 @@ die = block.getDieArea()
 layers = {layer.getName(): layer.getRoutingLevel() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"}
 
 settings = {}
-if args.setup:
-    for line in open(args.setup):
+
+
+def read_setup(path):
+    """Settings of a make fragment and the fragments it includes, in order."""
+    for line in open(path):
+        included = re.match(r"\s*-?include\s+(\S+)", line)
+        if included:
+            read_setup(included[1])
+            continue
         match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*(?:#.*)?$", line)
         if match:
             settings[match[1]] = match[2]
+
+
+if args.setup:
+    read_setup(args.setup)
 
 
 def um(value):
@@ -176,7 +187,7 @@ if level == "ece_top":
     for bterm in block.getBTerms():
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
-                if overlaps(box_um(box), quarter):
+                if level_of(box.getTechLayer().getName()) <= level_of(KEEPOUT_TOP_LAYER) and overlaps(box_um(box), quarter):
                     found.append(f"pin {bterm.getName()}")
     for net in block.getNets():
         shapes = []
@@ -337,11 +348,41 @@ if level in ("ece_slice", "ece_xor"):
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
+def is_latch(inst):
+    return inst.getMaster().getName().startswith("DLL")
+
+
+def driver_of(net):
+    return next((t for t in net.getITerms() if t.isOutputSignal()), None) if net is not None else None
+
+
+# Nets that carry scan_en, through buffers
+scan_en_nets, todo = set(), [b.getNet() for b in block.getBTerms() if b.getName() == "scan_en" and b.getNet() is not None]
+while todo:
+    current = todo.pop()
+    if current.getName() in scan_en_nets:
+        continue
+    scan_en_nets.add(current.getName())
+    for iterm in current.getITerms():
+        if iterm.isInputSignal() and re.match(r"BUF", iterm.getInst().getMaster().getName()):
+            todo += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal() and out.getNet() is not None]
+
+
+def output_gate(iterm):
+    """An AND whose other input is scan_en: it holds a scan output low outside shift."""
+    inst = iterm.getInst()
+    if not re.match(r"AND2", inst.getMaster().getName()):
+        return False
+    return any(other.isInputSignal() and other.getNet() is not None and other.getNet().getName() in scan_en_nets
+               for other in inst.getITerms() if other.getMTerm().getName() != iterm.getMTerm().getName())
+
+
 def loads(net):
-    """The input pins that a net reaches through buffers and inverters."""
-    found, todo, seen = [], [net], set()
+    """The input pins that a net reaches through buffers, inverters and the
+    scan output gate, each with whether it passed that gate."""
+    found, todo, seen = [], [(net, False)], set()
     while todo:
-        current = todo.pop()
+        current, gated = todo.pop()
         if current is None or current.getName() in seen:
             continue
         seen.add(current.getName())
@@ -350,63 +391,106 @@ def loads(net):
                 continue
             master = iterm.getInst().getMaster()
             if re.match(r"(BUF|INV|HB)", master.getName()):
-                todo += [out.getNet() for out in iterm.getInst().getITerms() if out.isOutputSignal()]
+                todo += [(out.getNet(), gated) for out in iterm.getInst().getITerms() if out.isOutputSignal()]
+            elif output_gate(iterm):
+                todo += [(out.getNet(), True) for out in iterm.getInst().getITerms() if out.isOutputSignal()]
             else:
-                found.append(iterm)
+                found.append((iterm, gated))
         for bterm in current.getBTerms():
             if bterm.getIoType() == "OUTPUT":
-                found.append(bterm)
+                found.append((bterm, gated))
     return found
 
 
+def clock_port(inst):
+    """The clock port that reaches a flop or latch through buffers and clock gates."""
+    clock = next((t for t in inst.getITerms() if t.getMTerm().getName() == "CLK"), None)
+    net = clock.getNet() if clock is not None else None
+    for _ in range(64):
+        if net is None:
+            return None
+        ports = list(net.getBTerms())
+        if ports:
+            return ports[0].getName()
+        driver = driver_of(net)
+        if driver is None:
+            return None
+        master = driver.getInst().getMaster().getName()
+        pin = "CLK" if master.startswith("ICG") else "A" if re.match(r"(BUF|INV|CKINV|HB)", master) else None
+        source = next((t for t in driver.getInst().getITerms() if t.getMTerm().getName() == pin), None)
+        net = source.getNet() if source is not None else None
+    return None
+
+
+class Chain:
+    def __init__(self):
+        self.length, self.end, self.gated = 0, None, False
+        self.last, self.unlatched = None, []
+
+
 def trace(bterm_in):
-    """Follow a chain from its scan input port. Returns (length, end) or a fault."""
-    length, net = 0, bterm_in.getNet()
+    """Follow a chain from its scan input port to a scan output or a partition."""
+    chain, net = Chain(), bterm_in.getNet()
+    clock, latched = None, False
     for _ in range(100000):
-        targets = [t for t in loads(net) if not hasattr(t, "getInst") or t.getMTerm().getName() in ("SI", "D") or t.getInst().getMaster().isBlock()]
-        scan = [t for t in targets if hasattr(t, "getInst") and t.getMTerm().getName() == "SI"]
-        latch = [t for t in targets if hasattr(t, "getInst") and t.getInst().getMaster().getName().startswith("DLL")]
-        block_pins = [t for t in targets if hasattr(t, "getInst") and t.getInst().getMaster().isBlock() and t.getMTerm().getName().startswith("scan_in")]
-        ports = [t for t in targets if not hasattr(t, "getInst") and t.getName().startswith("scan_out")]
+        reached = [(t, g) for t, g in loads(net) if not hasattr(t, "getInst") or t.getMTerm().getName() in ("SI", "D") or t.getInst().getMaster().isBlock()]
+        scan = [t for t, _ in reached if hasattr(t, "getInst") and t.getMTerm().getName() == "SI"]
+        latch = [t for t, _ in reached if hasattr(t, "getInst") and is_latch(t.getInst())]
+        block_pins = [t for t, _ in reached if hasattr(t, "getInst") and t.getInst().getMaster().isBlock() and t.getMTerm().getName().startswith("scan_in")]
+        ports = [(t, g) for t, g in reached if not hasattr(t, "getInst") and t.getName().startswith("scan_out")]
         if block_pins:
-            return length, block_pins[0]
+            chain.end = block_pins[0]
+            return chain
         if ports and not scan and not latch:
-            return length, ports[0]
+            chain.end, chain.gated = ports[0]
+            return chain
         step = scan or latch
         if len(step) != 1:
-            return length, None
+            return chain
         inst = step[0].getInst()
         if scan:
-            length += 1
+            here = clock_port(inst)
+            if chain.length and here != clock and not latched:
+                chain.unlatched.append(f"{chain.last.getName()} ({clock}) to {inst.getName()} ({here})")
+            chain.length += 1
+            chain.last, clock, latched = inst, here, False
+        else:
+            latched = True
         outputs = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
         if not outputs:
-            return length, None
+            return chain
         net = outputs[0].getNet()
-    return length, None
+    return chain
 
 
 scan_in = sorted((b for b in block.getBTerms() if re.match(r"scan_in(\[\d+\])?$", b.getName())),
                  key=lambda b: int(re.sub(r"\D", "", b.getName()) or 0))
 stitched = [b for b in scan_in if b.getNet() is not None and any(
-    t.getMTerm().getName() == "SI" or t.getInst().getMaster().isBlock() for t in loads(b.getNet()) if hasattr(t, "getInst"))]
+    t.getMTerm().getName() == "SI" or t.getInst().getMaster().isBlock() for t, _ in loads(b.getNet()) if hasattr(t, "getInst"))]
 if not stitched and args.before_scan:
     print(f"NOTE  {'scan chains':<22} not stitched yet, not judged")
 elif not scan_in:
     report("scan chains", False, "no scan_in port")
 else:
-    wrong, own = [], []
+    wrong, own, latches = [], [], 0
     expected = CHAINS_TOTAL if level == "ece_top" else CHAINS_PER_BLOCK
     if len(scan_in) != expected:
         wrong.append(f"{len(scan_in)} scan inputs, {expected} expected")
     for k, bterm in enumerate(scan_in):
         owner = CHAIN_OWNER[k] if level == "ece_top" else "block"
-        length, end = trace(bterm)
+        chain = trace(bterm)
+        end = chain.end
         if end is None:
-            wrong.append(f"chain {k} broken after {length} flops")
+            wrong.append(f"chain {k} broken after {chain.length} flops")
         elif owner in ("top", "block"):
             if hasattr(end, "getInst") or not end.getName().startswith("scan_out"):
                 wrong.append(f"chain {k} leaves the block")
-            own.append(length)
+            elif not chain.gated:
+                wrong.append(f"{end.getName()} not gated by scan_en")
+            if chain.last is not None and re.search(r"stage1(\W|$)", chain.last.getName()):
+                wrong.append(f"chain {k} ends on synchronizer stage {chain.last.getName()}")
+            wrong += [f"chain {k} changes clock without a lockup latch: {change}" for change in chain.unlatched]
+            own.append(chain.length)
         elif not hasattr(end, "getInst") or end.getInst().getName() != owner or end.getMTerm().getName() != f"scan_in[{k % 4}]":
             wrong.append(f"chain {k} reaches {end.getName() if not hasattr(end, 'getInst') else end.getInst().getName()} instead of {owner}/scan_in[{k % 4}]")
     if own and min(own) == 0:
@@ -414,6 +498,7 @@ else:
     elif own and (max(own) - min(own)) / max(own) > CHAIN_BALANCE:
         wrong.append(f"lengths {min(own)}..{max(own)} differ by more than {CHAIN_BALANCE:.0%}")
     report("scan chains", not wrong, f"{len(scan_in)} chains, own lengths {own}" + (": " + "; ".join(wrong[:6]) if wrong else ""))
+
 
 failed = [name for name, ok in results if not ok]
 print(f"check_floorplan: {level} {'FAIL (' + ', '.join(failed) + ')' if failed else 'PASS'}")

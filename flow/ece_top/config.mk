@@ -11,13 +11,25 @@ export TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export VERILOG_FILES = $(filter-out rtl/ece_slice.sv rtl/ece_xor.sv rtl/ece_sram_%.sv rtl/ece_mbist.sv, \
                          $(sort $(wildcard rtl/*.sv)))
 export SDC_FILE      = constraints/ece_top_func.sdc
+export MACRO_MASTERS = fakeram_256x128 fakeram7_64x256
 ECE_SLICE_VIEWS     ?= build/ece_slice/views
 ECE_XOR_VIEWS       ?= build/ece_xor/views
 
 include flow/common/settings.mk
 
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+# Each partition has a timing model a corner. Synthesis reads the slow one;
+# the macros' views come along for a flat read of the partitions.
+MACRO_LIBS           = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+PARTITION_SLOW_LIBS  = $(ECE_SLICE_VIEWS)/ece_slice_slow.lib $(ECE_XOR_VIEWS)/ece_xor_slow.lib
+PARTITION_FAST_LIBS  = $(ECE_SLICE_VIEWS)/ece_slice_fast.lib $(ECE_XOR_VIEWS)/ece_xor_fast.lib
+
 export ADDITIONAL_LEFS = $(ECE_SLICE_VIEWS)/ece_slice.lef $(ECE_XOR_VIEWS)/ece_xor.lef
-export ADDITIONAL_LIBS = $(ECE_SLICE_VIEWS)/ece_slice.lib $(ECE_XOR_VIEWS)/ece_xor.lib
+export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS) $(MACRO_LIBS)
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -48,6 +60,25 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Flops are swapped after floorplan, and the chains stitched again in
+# placement order after global placement.
+export POST_FLOORPLAN_TCL            = $(TOP_FLOW_DIR)/post_floorplan.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL =
+export POST_GLOBAL_PLACE_TCL         = $(TOP_FLOW_DIR)/post_global_place.tcl
+export SCAN_LOCKUP_LATCH             = DLLx1_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY       = 0.55
+# The port registers are held beside their pins through global placement.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
+export PLACE_DENSITY        = 0.55
+
+# Over the partitions the top has only M7, so the placer's congestion
+# estimate reads every bus that crosses them as overflow. Routability mode
+# then inflated the cells by 290% and global placement diverged (GPL-0305).
+# The top's cells fill 6% of its core, and routing is judged at global
+# route instead.
+export GPL_ROUTABILITY_DRIVEN = 0

@@ -79,11 +79,13 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # The tap step cuts rows only around instances, so rows in the quarter are
-# shortened here to end at the notch's vertical edge.
+# shortened here to end at the notch's vertical edge. The row under the
+# notch edge goes too, because its upper rail would lie on the edge, where
+# the keep-out stops the grid.
 lassign $keepout keep_x keep_y
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $keep_y || [$box xMax] <= $keep_x} {
+  if {[$box yMax] < $keep_y || [$box xMax] <= $keep_x} {
     continue
   }
   set site   [$row getSite]

@@ -9,9 +9,13 @@
 
 TOP_CONFIG    := flow/ece_top/config.mk $(sort $(wildcard flow/ece_top/*.tcl)) \
                  constraints/ece_top_bist.sdc constraints/ece_top_scan_shift.sdc
-TOP_VIEWS      = $(call setting,ece_top,ADDITIONAL_LEFS) $(call setting,ece_top,ADDITIONAL_LIBS)
+TOP_VIEWS      = $(call setting,ece_top,ADDITIONAL_LEFS) $(call setting,ece_top,PARTITION_SLOW_LIBS) \
+                 $(call setting,ece_top,PARTITION_FAST_LIBS)
 CHECK_FP      := openroad -python -exit scripts/check_floorplan.py
 FP_CASES      := tests/cases/floorplan
+
+# The top's stage checks follow its chains through lockup latches.
+top_check = $(subst flow/scripts/check_stage.tcl,flow/ece_top/check_stage.tcl,$(call check,ece_top,$(1),$(2)))
 
 .PHONY: ece_top-synth ece_top-floorplan ece_top-place ece_top-check check-floorplan-cases
 
@@ -21,7 +25,8 @@ FP_CASES      := tests/cases/floorplan
 ece_top-synth:
 	@$(STAGE) $(BUILD)/ece_top/synth \
 	  '$(call orfs,ece_top,synth) do-yosys do-1_synth && \
-	   $(call check,ece_top,synth,$(BUILD)/ece_top/synth/1_synth.odb)' \
+	   cp $(BUILD)/ece_top/synth/1_2_yosys.v $(BUILD)/ece_top/synth/synth.v && \
+	   $(call top_check,synth,$(BUILD)/ece_top/synth/1_synth.odb)' \
 	  $(call setting,ece_top,VERILOG_FILES) $(call setting,ece_top,SDC_FILE) \
 	  $(TOP_VIEWS) flow/ece_top/config.mk $(SYNTH_SCRIPTS)
 
@@ -32,7 +37,7 @@ ece_top-floorplan: ece_top-synth
 	  'cp $(BUILD)/ece_top/synth/1_synth.odb $(BUILD)/ece_top/synth/1_synth.sdc $(BUILD)/ece_top/floorplan/ && \
 	   $(call orfs,ece_top,floorplan) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
 	     do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc && \
-	   $(call check,ece_top,floorplan,$(BUILD)/ece_top/floorplan/2_floorplan.odb)' \
+	   $(call top_check,floorplan,$(BUILD)/ece_top/floorplan/2_floorplan.odb)' \
 	  $(BUILD)/ece_top/synth/stamp $(TOP_VIEWS) \
 	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS)
 
@@ -41,7 +46,9 @@ ece_top-place: ece_top-floorplan
 	  'cp $(BUILD)/ece_top/floorplan/2_floorplan.odb $(BUILD)/ece_top/floorplan/2_floorplan.sdc $(BUILD)/ece_top/place/ && \
 	   $(call orfs,ece_top,place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	   $(call check,ece_top,place,$(BUILD)/ece_top/place/3_place.odb) && \
+	   $(call top_check,place,$(BUILD)/ece_top/place/3_place.odb) && \
+	   $(call check_names,ece_top,bist,$(BUILD)/ece_top/place/3_place.odb) && \
+	   $(call check_names,ece_top,scan_shift,$(BUILD)/ece_top/place/3_place.odb) && \
 	   $(call report,ece_top,place,$(BUILD)/ece_top/place/3_place.odb)' \
 	  $(BUILD)/ece_top/floorplan/stamp $(TOP_VIEWS) \
 	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(PLACE_SCRIPTS)

@@ -11,7 +11,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 494100 484380 ) ;
 ROW ROW_0 core 1080 1080 N DO 9110 BY 1 STEP 54 0 ;
 ROW ROW_1 core 1080 1350 FS DO 9110 BY 1 STEP 54 0 ;
-COMPONENTS 17 ;
+COMPONENTS 22 ;
   - u_slice0 ece_slice + FIXED ( 97038 242190 ) N ;
   - u_slice1 ece_slice + FIXED ( 15012 40230 ) N ;
   - u_slice2 ece_slice + FIXED ( 177012 40230 ) FS ;
@@ -20,15 +20,20 @@ COMPONENTS 17 ;
   - chain0_reg0 SDFHx1 + PLACED ( 20000 1080 ) N ;
   - chain0_reg1 SDFHx1 + PLACED ( 22000 1080 ) N ;
   - chain0_reg2 SDFHx1 + PLACED ( 24000 1080 ) N ;
+  - scan_out_gate_0 AND2x2 + PLACED ( 26000 1080 ) N ;
   - chain1_reg0 SDFHx1 + PLACED ( 50000 1080 ) N ;
   - chain1_reg1 SDFHx1 + PLACED ( 52000 1080 ) N ;
   - chain1_reg2 SDFHx1 + PLACED ( 54000 1080 ) N ;
+  - scan_out_gate_1 AND2x2 + PLACED ( 56000 1080 ) N ;
   - chain2_reg0 SDFHx1 + PLACED ( 80000 1080 ) N ;
   - chain2_reg1 SDFHx1 + PLACED ( 82000 1080 ) N ;
   - chain2_reg2 SDFHx1 + PLACED ( 84000 1080 ) N ;
+  - scan_out_gate_2 AND2x2 + PLACED ( 86000 1080 ) N ;
   - chain3_reg0 SDFHx1 + PLACED ( 110000 1080 ) N ;
   - chain3_reg1 SDFHx1 + PLACED ( 112000 1080 ) N ;
   - chain3_reg2 SDFHx1 + PLACED ( 114000 1080 ) N ;
+  - scan_out_gate_3 AND2x2 + PLACED ( 116000 1080 ) N ;
+  - scan_lockup_0_0 DLLx1 + PLACED ( 21000 1350 ) N ;
 END COMPONENTS
 PINS 59 ;
   - ing_valid + NET ing_valid + DIRECTION INPUT + USE SIGNAL
@@ -219,7 +224,7 @@ BLOCKAGES 8 ;
   - LAYER M6 RECT ( 247050 242190 ) ( 494100 484380 ) ;
   - LAYER M7 RECT ( 247050 242190 ) ( 494100 484380 ) ;
 END BLOCKAGES
-NETS 67 ;
+NETS 72 ;
   - scan_in[4] ( PIN scan_in[4] ) ( u_xor scan_in[0] ) ;
   - scan_out[4] ( PIN scan_out[4] ) ( u_xor scan_out[0] ) ;
   - scan_in[5] ( PIN scan_in[5] ) ( u_xor scan_in[1] ) ;
@@ -261,31 +266,36 @@ NETS 67 ;
   - scan_in[23] ( PIN scan_in[23] ) ( u_slice3 scan_in[3] ) ;
   - scan_out[23] ( PIN scan_out[23] ) ( u_slice3 scan_out[3] ) ;
   - scan_in[0] ( PIN scan_in[0] ) ( chain0_reg0 SI ) ;
-  - chain0_n1 ( chain0_reg0 QN ) ( chain0_reg1 SI ) ;
+  - chain0_latch_d ( chain0_reg0 QN ) ( scan_lockup_0_0 D ) ;
+  - chain0_n1 ( scan_lockup_0_0 Q ) ( chain0_reg1 SI ) ;
   - chain0_n2 ( chain0_reg1 QN ) ( chain0_reg2 SI ) ;
-  - scan_out[0] ( chain0_reg2 QN ) ( PIN scan_out[0] ) ;
+  - chain0_end ( chain0_reg2 QN ) ( scan_out_gate_0 A ) ;
+  - scan_out[0] ( scan_out_gate_0 Y ) ( PIN scan_out[0] ) ;
   - scan_in[1] ( PIN scan_in[1] ) ( chain1_reg0 SI ) ;
   - chain1_n1 ( chain1_reg0 QN ) ( chain1_reg1 SI ) ;
   - chain1_n2 ( chain1_reg1 QN ) ( chain1_reg2 SI ) ;
-  - scan_out[1] ( chain1_reg2 QN ) ( PIN scan_out[1] ) ;
+  - chain1_end ( chain1_reg2 QN ) ( scan_out_gate_1 A ) ;
+  - scan_out[1] ( scan_out_gate_1 Y ) ( PIN scan_out[1] ) ;
   - scan_in[2] ( PIN scan_in[2] ) ( chain2_reg0 SI ) ;
   - chain2_n1 ( chain2_reg0 QN ) ( chain2_reg1 SI ) ;
   - chain2_n2 ( chain2_reg1 QN ) ( chain2_reg2 SI ) ;
-  - scan_out[2] ( chain2_reg2 QN ) ( PIN scan_out[2] ) ;
+  - chain2_end ( chain2_reg2 QN ) ( scan_out_gate_2 A ) ;
+  - scan_out[2] ( scan_out_gate_2 Y ) ( PIN scan_out[2] ) ;
   - scan_in[3] ( PIN scan_in[3] ) ( chain3_reg0 SI ) ;
   - chain3_n1 ( chain3_reg0 QN ) ( chain3_reg1 SI ) ;
   - chain3_n2 ( chain3_reg1 QN ) ( chain3_reg2 SI ) ;
-  - scan_out[3] ( chain3_reg2 QN ) ( PIN scan_out[3] ) ;
+  - chain3_end ( chain3_reg2 QN ) ( scan_out_gate_3 A ) ;
+  - scan_out[3] ( scan_out_gate_3 Y ) ( PIN scan_out[3] ) ;
   - ing_valid ( PIN ing_valid ) ;
   - cpl_valid ( PIN cpl_valid ) ;
   - ld_valid ( PIN ld_valid ) ;
   - fl_valid ( PIN fl_valid ) ;
   - apb_sel ( PIN apb_sel ) ;
-  - pclk ( PIN pclk ) ;
   - presetn ( PIN presetn ) ;
-  - clk ( PIN clk ) ;
   - rst_n ( PIN rst_n ) ;
-  - scan_en ( PIN scan_en ) ;
   - test_mode ( PIN test_mode ) ;
+  - clk ( PIN clk ) ( chain0_reg1 CLK ) ( chain0_reg2 CLK ) ( chain1_reg0 CLK ) ( chain1_reg1 CLK ) ( chain1_reg2 CLK ) ( chain2_reg0 CLK ) ( chain2_reg1 CLK ) ( chain2_reg2 CLK ) ( chain3_reg0 CLK ) ( chain3_reg1 CLK ) ( chain3_reg2 CLK ) ;
+  - pclk ( PIN pclk ) ( chain0_reg0 CLK ) ( scan_lockup_0_0 CLK ) ;
+  - scan_en ( PIN scan_en ) ( scan_out_gate_0 B ) ( scan_out_gate_1 B ) ( scan_out_gate_2 B ) ( scan_out_gate_3 B ) ;
 END NETS
 END DESIGN

@@ -343,4 +343,60 @@ MACRO SDFHx1
     END
   END QN
 END SDFHx1
+MACRO DLLx1
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 0.810 BY 0.270 ;
+  SYMMETRY X Y ;
+  SITE core ;
+  PIN D
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.100 0.050 0.124 0.200 ;
+    END
+  END D
+  PIN CLK
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.300 0.050 0.324 0.200 ;
+    END
+  END CLK
+  PIN Q
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.500 0.050 0.524 0.200 ;
+    END
+  END Q
+END DLLx1
+MACRO AND2x2
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 0.324 BY 0.270 ;
+  SYMMETRY X Y ;
+  SITE core ;
+  PIN A
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.050 0.050 0.074 0.200 ;
+    END
+  END A
+  PIN B
+    DIRECTION INPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.150 0.050 0.174 0.200 ;
+    END
+  END B
+  PIN Y
+    DIRECTION OUTPUT ;
+    PORT
+      LAYER M1 ;
+        RECT 0.250 0.050 0.274 0.200 ;
+    END
+  END Y
+END AND2x2
 END LIBRARY

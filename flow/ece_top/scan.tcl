@@ -1,0 +1,247 @@
+# ============================================================================
+# scan.tcl
+# Top scan chains with lockup latches and gated outputs
+# ============================================================================
+#
+# The flop swap and the placement order come from the shared scan script.
+# The top adds what its two clocks need: a lockup latch wherever a chain
+# passes from one clock to the other, and an AND with scan_en in front of
+# each scan output, so that the output is a known 0 in functional mode.
+
+source flow/scripts/scan_insert.tcl
+
+set ::scan_latch_master $::env(SCAN_LOCKUP_LATCH)
+set ::scan_gate_master  $::env(SCAN_OUT_GATE)
+
+# ----------------------------------------------------------------------------
+# Nets behind port buffers
+# ----------------------------------------------------------------------------
+# Port buffering puts a buffer behind every input that has loads. A scan
+# input then feeds its chain from that buffer's output.
+proc scan_input_net {block name} {
+  set net [scan_port_net $block $name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# The net that drives a scan output, in front of its port buffer if it has
+# one. Whatever drove it before (the RTL's tie) is taken off.
+proc scan_output_drive {block name} {
+  set net [scan_port_net $block $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "${name}_gate"]
+        [$inst findITerm A] connect $net
+      }
+      break
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach other [$tie getITerms] {
+      if {[$other getNet] ne "NULL" && ![$other isSpecial]} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Clock domain of a flop
+# ----------------------------------------------------------------------------
+# The clock port that reaches the flop's clock pin through buffers,
+# inverters and clock gates.
+proc scan_clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set next [[$driver findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 921 "No clock port reaches [$inst getName]."
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+# The core clock's flops are cut into one stripe a chain by x, each run up
+# its left half and down its right half (scan_serpentine). The APB clock's
+# few flops lie together by the APB pins, so they open chain 0, ahead of a
+# lockup latch, and that chain takes as many fewer core flops.
+proc top_scan_chains {count band} {
+  set block   [ord::get_db_block]
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lassign [$inst getLocation] x y
+      dict lappend domains [scan_clock_port $inst] [list $inst $x $y]
+    }
+  }
+  if {![dict exists $domains clk]} {
+    utl::error FLW 922 "No scan flop on clk."
+  }
+  set core   [lsort -real -index 1 [dict get $domains clk]]
+  set others {}
+  dict for {port flops} $domains {
+    if {$port ne "clk"} {
+      lappend others {*}[scan_serpentine $flops $band 0]
+    }
+  }
+
+  set total  [expr {[llength $core] + [llength $others]}]
+  set chains {}
+  set first  0
+  for {set k 0} {$k < $count} {incr k} {
+    set size [expr {($k + 1) * $total / $count - $k * $total / $count}]
+    if {$k == 0} {
+      set size [expr {$size - [llength $others]}]
+    }
+    set stripe [lrange $core $first [expr {$first + $size - 1}]]
+    incr first $size
+    set half   [expr {[llength $stripe] / 2}]
+    set order  [concat \
+      [scan_serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 0] \
+      [scan_serpentine [lrange $stripe $half end] $band 1]]
+    if {$k == 0} {
+      set order [concat $others $order]
+    }
+    set chain {}
+    foreach flop $order {
+      lappend chain [lindex $flop 0]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------------
+# A negative-level latch on the launching clock passes the shifted bit
+# half a period late, which covers the skew between the two clocks.
+proc scan_lockup {block name after} {
+  set master [[ord::get_db] findMaster $::scan_latch_master]
+  set latch  [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
+  [$latch findITerm D] connect [scan_output_net $after]
+  set net [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $net
+  scan_place_beside $latch $after
+  return $net
+}
+
+proc scan_place_beside {inst neighbour} {
+  if {[$neighbour isPlaced]} {
+    lassign [$neighbour getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Undoing the chains takes their latches and output gates away and frees
+# every scan input.
+proc top_scan_unstitch {} {
+  set block [ord::get_db_block]
+  [scan_port_net $block scan_en] setDoNotTouch 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match scan_lockup_* $name]} {
+      odb::dbNet_destroy [[$inst findITerm Q] getNet]
+      odb::dbInst_destroy $inst
+    } elseif {[string match scan_out_gate_* $name]} {
+      odb::dbInst_destroy $inst
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SI] disconnect
+    }
+  }
+}
+
+proc top_scan_stitch {} {
+  top_scan_unstitch
+  set block   [ord::get_db_block]
+  set count   $::env(SCAN_CHAINS)
+  set band    [ord::microns_to_dbu 5.0]
+  set chains  [top_scan_chains $count $band]
+  set scan_en [scan_port_net $block scan_en]
+  set gate    [[ord::get_db] findMaster $::scan_gate_master]
+  set report  [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+  set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+
+  set lengths {}
+  for {set k 0} {$k < $count} {incr k} {
+    set chain    [scan_keep_off_ends [lindex $chains $k] $::env(SCAN_END_EXCLUDE)]
+    set previous [scan_input_net $block "scan_in\[$k\]"]
+    set domain   ""
+    set latches  0
+    set last     "NULL"
+    foreach inst $chain {
+      set clock [scan_clock_port $inst]
+      if {$last ne "NULL" && $clock ne $domain} {
+        set previous [scan_lockup $block "scan_lockup_${k}_$latches" $last]
+        incr latches
+      }
+      [$inst findITerm SI] connect $previous
+      set previous [scan_output_net $inst]
+      set domain   $clock
+      set last     $inst
+      puts $listing "$k [$inst getName]"
+    }
+
+    set output [odb::dbInst_create $block $gate "scan_out_gate_$k"]
+    [$output findITerm A] connect $previous
+    [$output findITerm B] connect $scan_en
+    [$output findITerm Y] connect [scan_output_drive $block "scan_out\[$k\]"]
+    scan_place_beside $output $last
+
+    lappend lengths [llength $chain]
+    puts $report [format "chain %d  length %4d  lockup latches %d  first %s  last %s" $k \
+                    [llength $chain] $latches [[lindex $chain 0] getName] [$last getName]]
+  }
+
+  # The gates' enable stays on the scan_en port net itself, kept from repair.
+  $scan_en setDoNotTouch 1
+
+  set spread [expr {100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) \
+                    / [tcl::mathfunc::max {*}$lengths]}]
+  puts $report [format "balance  %.1f%%" $spread]
+  close $report
+  close $listing
+  utl::info FLW 923 "Stitched $count top chains, lengths $lengths, balance [format %.1f $spread]%."
+}
