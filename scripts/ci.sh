@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks run on every landing
+# ============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+log=build/ci
+mkdir -p $log
+
+# ----------------------------------------------------------------------------
+# Lock and design at every level
+# ----------------------------------------------------------------------------
+signoff lock
+for level in ece_top ece_xor ece_slice; do
+  signoff run signoff/$level.toml --only lock,design --out build/signoff/ci.$level.design
+done
+
+# ----------------------------------------------------------------------------
+# Testbench, mutants and partition placement side by side
+# ----------------------------------------------------------------------------
+# The partitions are tested where they stand, by the top's testbench, and
+# the top's mutant draw covers the RTL of every level.
+signoff run signoff/ece_top.toml --only bench --out build/signoff/ci.bench > $log/bench.log 2>&1 &
+bench=$!
+signoff run signoff/ece_top.toml --only mutants -j 4 --out build/signoff/ci.mutants > $log/mutants.log 2>&1 &
+mutants=$!
+make -j2 views NUM_CORES=4 > $log/place.log 2>&1 || { tail -60 $log/place.log; exit 1; }
+make ece_top-synth NUM_CORES=4 > $log/top_synth.log 2>&1 || { tail -60 $log/top_synth.log; exit 1; }
+
+wait $bench || { cat $log/bench.log; exit 1; }
+cat $log/bench.log
+wait $mutants || { cat $log/mutants.log; exit 1; }
+cat $log/mutants.log
+
+# ----------------------------------------------------------------------------
+# Early sign-off of every level
+# ----------------------------------------------------------------------------
+signoff run signoff/ece_slice.toml --early build/ece_slice/place/3_place.odb --out build/signoff/ci.early.ece_slice
+signoff run signoff/ece_xor.toml   --early build/ece_xor/place/3_place.odb   --out build/signoff/ci.early.ece_xor
+signoff run signoff/ece_top.toml   --early build/ece_top/synth/synth.v       --out build/signoff/ci.early.ece_top
+
+# ----------------------------------------------------------------------------
+# Floorplan and project checks
+# ----------------------------------------------------------------------------
+for block in ece_slice ece_xor; do
+  openroad -python -exit scripts/check_floorplan.py build/$block/place/3_place.odb --setup flow/$block/config.mk
+done
+make check-floorplan-cases
+scripts/xprop_sim.py --work build/xprop/rtl
+scripts/scan_shift_sim.py tests/scan/scan_demo.v --top scan_demo --work build/scan/demo
+! scripts/scan_shift_sim.py tests/scan/scan_demo_broken.v --top scan_demo --work build/scan/demo_broken
+! scripts/slvt_share.py tests/cases/slvt/slvt_heavy.v
+echo "ci: every check passed"
