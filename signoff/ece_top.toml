@@ -56,3 +56,34 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ece_xor"
+lef  = "build/ece_xor/views/ece_xor.lef"
+gds  = "build/ece_xor/final/final.gds"
+lib  = { slow = "build/ece_xor/views/ece_xor_slow.lib", fast = "build/ece_xor/views/ece_xor_fast.lib" }
+
+[[macro]]
+name = "ece_slice"
+lef  = "build/ece_slice/views/ece_slice.lef"
+gds  = "build/ece_slice/final/final.gds"
+lib  = { slow = "build/ece_slice/views/ece_slice_slow.lib", fast = "build/ece_slice/views/ece_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a top scan chain passes from pclk to clk flops"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and the scan_out gates are inserted after floorplan"

@@ -41,14 +41,21 @@ package ece_tb_fault_pkg;
   // Path matching
   // --------------------------------------------------------------------------
 
+  // A flattened netlist names a macro by an escaped identifier such as
+  // \u_mem_b0_d0_h0.u_mem, so backslashes and spaces are dropped first.
   function automatic void split_names(string text, ref string names[$]);
-    int start;
+    string plain;
+    int    start;
+    plain = "";
+    foreach (text[i])
+      if (text[i] != "\\" && text[i] != " ")
+        plain = {plain, string'(text[i])};
     names.delete();
     start = 0;
-    for (int i = 0; i <= text.len(); i++) begin
-      if (i == text.len() || text[i] == ".") begin
+    for (int i = 0; i <= plain.len(); i++) begin
+      if (i == plain.len() || plain[i] == ".") begin
         if (i > start)
-          names.push_back(text.substr(start, i - 1));
+          names.push_back(plain.substr(start, i - 1));
         start = i + 1;
       end
     end
