@@ -57,17 +57,17 @@ model = ["tb/models/fakeram_256x128.sv"]
 name  = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The partitions' timing views join these entries once the views stage
+# writes a typical corner beside the slow and fast ones.
 [[macro]]
 name = "ece_xor"
 lef  = "build/ece_xor/views/ece_xor.lef"
 gds  = "build/ece_xor/final/final.gds"
-lib  = { slow = "build/ece_xor/views/ece_xor_slow.lib", fast = "build/ece_xor/views/ece_xor_fast.lib" }
 
 [[macro]]
 name = "ece_slice"
 lef  = "build/ece_slice/views/ece_slice.lef"
 gds  = "build/ece_slice/final/final.gds"
-lib  = { slow = "build/ece_slice/views/ece_slice_slow.lib", fast = "build/ece_slice/views/ece_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -1,0 +1,34 @@
+.. ============================================================================
+.. index.rst
+.. Table of implementation runs
+.. ============================================================================
+
+Implementation runs
+===================
+
+1 Run table
+-----------
+
+Each row is a run that decided something. WNS and TNS are setup at the slow
+corner (SS, 0.63 V, 100 C), hold is the worst hold slack at the fast corner,
+and area is the standard-cell area without macros. Figures before routing use
+placement or global-route parasitics and the macros' typical-only view
+derated by 10%, so they are estimates. The record of each run is named in the
+last column.
+
+=========== ============================ ========= ======== ========== ======== ===== ============ ==========================
+Level       Stage reached                WNS (ps)  TNS (ps) Hold (ps)  Overflow DRC   Area (um2)   Record
+=========== ============================ ========= ======== ========== ======== ===== ============ ==========================
+ece_slice   placement, density 0.60      +20.6     0        -2.5       n/a      n/a   about 1,500  ``ece_slice/place_density.rst``
+ece_slice   placement, density 0.40      +30.9     0        -2.4       n/a      n/a   1,515        ``ece_slice/place_timing.txt``
+ece_slice   clock tree                   -0.1      n/a      +15.0      n/a      n/a   about 1,850  ``ece_slice/cts.rst``
+ece_slice   global route                 +3.4      0        +11.0      0        n/a   about 1,850  ``ece_slice/cts.rst``
+ece_slice   routed, sign-off run 1       +3.6      0        +2.3       0        4     1,856        ``ece_slice/signoff_first.rst``
+ece_xor     placement                    +21.5     0        -6.5       n/a      n/a   3,305        ``ece_xor/place_timing.txt``
+ece_xor     global route                 -72.7     -2,160   -46.2      0        n/a   about 4,000  ``ece_xor/grt_ports.rst``
+ece_top     placement, stand-in views    -231.9    -9,886   not judged n/a      n/a   not reached  ``ece_top/floorplan.rst``
+ece_top     placement, clock tree views  +10.5     0        -46.6      n/a      n/a   4,886        ``ece_top/place.rst``
+=========== ============================ ========= ======== ========== ======== ===== ============ ==========================
+
+The DRC column counts the router's markers; the KLayout deck's result is in
+the sign-off record.
