@@ -74,7 +74,9 @@
   "model": "model/ece_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "ece_xor",
+    "ece_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -17,12 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 # Rails on M1 and M2 follow the rows. M5 and M6 straps run over the whole
 # partition, macros included, since the macros block only M1 to M4. The M6
-# straps are the partition's supply pins, where the top's grid lands.
+# straps are the partition's supply pins, where the top's grid lands. Most
+# of the static drop is in the 18 nm rails between M5 straps, so the M5
+# pitch is half the M6 pitch to hold the partition's 0.5% share.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,7 +1,10 @@
 # ============================================================================
 # post_detail_place.tcl
-# Setup repair on the legalized placement
+# Scan output gates and setup repair on the legalized placement
 # ============================================================================
+
+source flow/scripts/scan_insert.tcl
+scan_gate_outputs
 
 # The margin keeps room for the clock tree, which moves the registers away
 # from the ideal clock that the port budgets start from. Hold is left to the

@@ -51,4 +51,9 @@ export SETUP_SLACK_MARGIN            = 0
 export HOLD_SLACK_MARGIN             = 15
 export PLACE_SETUP_MARGIN            = 20
 export SCAN_PORT_BUFFER              = BUFx2_ASAP7_75t_L
+export SCAN_OUT_GATE                 = AND2x2_ASAP7_75t_L
 export SCAN_END_EXCLUDE              = *stage1*
+
+# Clock tree, routing and finishing, kept apart so that their changes leave
+# the earlier stages as they are
+include flow/common/back_end.mk

@@ -20,6 +20,12 @@ set x_mid [expr {($x_min + $x_max) / 2}]
 set y_max [$core yMax]
 set pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
 
+# The upper macro's lowest pin (rd_out[0]) lies 48 nm above its edge, and
+# the lower macro's M4 obstruction fills it to its top edge. Abutted, the
+# pin's wire breaks the M4 spacing rule, so the columns keep ten M4 pitches
+# between their two macros.
+set gap [expr {10 * $pitch}]
+
 set placed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -38,7 +44,7 @@ foreach inst [$block getInsts] {
     2 { set x $x_mid;                    set orient MY }
     3 { set x [expr {$x_max - $width}]; set orient R0 }
   }
-  set y [expr {$y_max - (2 - $half) * $height}]
+  set y [expr {$y_max - (2 - $half) * $height - (1 - $half) * $gap}]
   set y [expr {$y - $y % $pitch}]
 
   $inst setOrient $orient

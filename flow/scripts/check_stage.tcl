@@ -2,8 +2,9 @@
 # check_stage.tcl
 # Constraint, macro, supply and scan checks on a stage's database
 # ============================================================================
-# Run in the flow's environment with CHECK_STAGE (synth, floorplan or place),
-# CHECK_ODB and CHECK_SDC. Every finding is listed and the run exits with 1.
+# Run in the flow's environment with CHECK_STAGE (synth, floorplan, place or
+# a later stage), CHECK_ODB and CHECK_SDC. Every finding is listed and the
+# run exits with 1.
 # CHECK_STAGE names checks only that the names in a test mode's SDC match,
 # since OpenSTA leaves the registers behind a clock gate held open untimed.
 
@@ -79,7 +80,7 @@ foreach line [split $setup_report "\n"] {
 # it directly; later stages may buffer the net.
 proc driving_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
@@ -178,7 +179,7 @@ if {$stage ne "synth"} {
 }
 
 # The grid's reach to every cell can be traced once all cells are placed.
-if {$stage eq "place"} {
+if {$stage ni {synth floorplan}} {
   foreach net_name {VDD VSS} {
     if {[catch {check_power_grid -net $net_name} message]} {
       finding "Supply net $net_name: $message"
@@ -189,7 +190,7 @@ if {$stage eq "place"} {
 # ----------------------------------------------------------------------------
 # Placement and scan chains
 # ----------------------------------------------------------------------------
-if {$stage eq "place"} {
+if {$stage ni {synth floorplan}} {
   if {[catch {check_placement -verbose} message]} {
     finding "Placement is not legal: $message"
   }
@@ -197,7 +198,22 @@ if {$stage eq "place"} {
 
 if {$stage ne "synth"} {
   # Each chain runs from scan_in[k] through SI and QN pins to scan_out[k],
-  # through any buffers that repair put on the way.
+  # through any buffers that repair put on the way, and through the AND2
+  # that gates its scan output with scan_en.
+  proc scan_enabled {inst iterm} {
+    foreach other [$inst getITerms] {
+      if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} {
+        continue
+      }
+      foreach bterm [[$other getNet] getBTerms] {
+        if {[$bterm getName] eq "scan_en"} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
   proc chain_successors {net} {
     set pins  {}
     set ports {}
@@ -212,9 +228,12 @@ if {$stage ne "synth"} {
           continue
         }
         set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend pins $iterm
-        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        } elseif {[string match BUF* $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match AND2* $master] && [scan_enabled $inst $iterm]} {
           lappend nets [[$inst findITerm Y] getNet]
         }
       }
@@ -240,6 +259,34 @@ if {$stage ne "synth"} {
       incr length
     }
     lappend lengths $length
+
+    # From placement on, a chain's scan output is held low outside shift by
+    # an AND2 behind the port's buffers.
+    if {$stage ni {synth floorplan}} {
+      set gated 0
+      set net   [[$block findBTerm "scan_out\[$k\]"] getNet]
+      for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        set net "NULL"
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[string match AND2* [[$inst getMaster] getName]]} {
+          set gated [scan_enabled $inst $driver]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          set net [[$inst findITerm A] getNet]
+        }
+      }
+      if {!$gated} {
+        finding "scan_out\[$k\] is not gated by scan_en"
+      }
+    }
   }
   set longest  [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]

@@ -228,3 +228,90 @@ proc scan_stitch {} {
   close $listing
   utl::info FLW 907 "Stitched $count chains, lengths $lengths."
 }
+
+# ----------------------------------------------------------------------------
+# Scan output gating
+# ----------------------------------------------------------------------------
+# The last flop of a chain has no reset, so its scan output would be unknown
+# in functional mode after reset. Each chain ends through an AND2 with
+# scan_en ahead of the scan_out port's buffer, which holds the port low
+# whenever shift is off. The gate sits after port buffering, with its enable
+# input on the scan_en port net itself, and that net is kept from repair so
+# that the gate stays on it.
+proc scan_gate_outputs {} {
+  set block   [ord::get_db_block]
+  set scan_en [scan_port_net $block scan_en]
+  set master  [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)]
+
+  for {set k 0} {$k < $::env(SCAN_CHAINS)} {incr k} {
+    if {[$block findInst "scan_out_gate_$k"] ne "NULL"} {
+      continue
+    }
+    set bterm  [$block findBTerm "scan_out\[$k\]"]
+    set driver "NULL"
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 906 "scan_out\[$k\] has no port buffer."
+    }
+
+    set input     [$driver findITerm A]
+    set chain_net [$input getNet]
+    set gated     [odb::dbNet_create $block "scan_out_gated_$k"]
+    $input disconnect
+    $input connect $gated
+
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$k"]
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm B] connect $scan_en
+    [$gate findITerm Y] connect $gated
+
+    lassign [$driver getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+  }
+
+  $scan_en setDoNotTouch 1
+  utl::info FLW 908 "Gated $::env(SCAN_CHAINS) scan outputs with scan_en."
+}
+
+
+# ----------------------------------------------------------------------------
+# Scan enable buffer
+# ----------------------------------------------------------------------------
+# Port buffering skips scan_en, which is under case analysis, and its port
+# net is kept from repair for the output gates. Every other load moves to a
+# buffer of its own, whose net repair can then build into a tree.
+proc scan_buffer_enable {} {
+  set block   [ord::get_db_block]
+  set scan_en [scan_port_net $block scan_en]
+  if {[$block findInst scan_enable_buffer] ne "NULL"} {
+    return
+  }
+
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master scan_enable_buffer]
+  set net    [odb::dbNet_create $block scan_enable]
+  set moved  0
+  $scan_en setDoNotTouch 0
+  foreach iterm [$scan_en getITerms] {
+    if {[$iterm isInputSignal] && ![string match scan_out_gate_* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  [$buffer findITerm A] connect $scan_en
+  [$buffer findITerm Y] connect $net
+  $scan_en setDoNotTouch 1
+
+  set box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 909 "Moved $moved scan enable loads behind scan_enable_buffer."
+}

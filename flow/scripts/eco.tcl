@@ -1,0 +1,109 @@
+# ============================================================================
+# eco.tcl
+# Repair round on the routed database
+# ============================================================================
+# Run in the flow's environment on RESULTS_DIR/5_route.odb, which it leaves
+# as 6_eco.odb. Timing is read from extracted parasitics, one SPEF for both
+# corners. Setup, hold, slew and capacitance misses are repaired, the
+# block is routed again and the rows are filled again. A database
+# without misses passes through unchanged. ECO_BLOCK_TCL names the block's
+# own edits, sourced ahead of the repair.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+define_process_corner -ext_model_index 0 X
+
+proc eco_extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+  read_sdc $::env(BLOCK_SDC)
+}
+
+proc eco_misses {label} {
+  set setup [worst_slack -corner slow -max]
+  set hold  [tcl::mathfunc::min [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
+  set slew  [sta::max_slew_violation_count]
+  set cap   [sta::max_capacitance_violation_count]
+  utl::info FLW 950 [format "%s: setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d capacitance misses." \
+    $label $setup $hold $slew $cap]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0}]
+}
+
+eco_extract 5_route
+if {![eco_misses "Routed database"]} {
+  file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_eco.odb
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Cells that were placed stay where they are; only new and resized cells
+# move when the rows are legalized again.
+# The global router follows every edit once the database is loaded, so its
+# incremental mode is opened before the repair.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+estimate_parasitics -placement
+
+set placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend placed $inst
+  }
+}
+
+if {[info exists ::env(ECO_BLOCK_TCL)] && $::env(ECO_BLOCK_TCL) ne ""} {
+  source $::env(ECO_BLOCK_TCL)
+}
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+foreach inst $placed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+# Incremental guides on the routed database left the detailed router with
+# untouched nets broken (checkConnectivity), so the incremental mode is
+# closed, every signal wire goes and the block is routed again from fresh
+# guides.
+global_route -end_incremental -allow_congestion
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+eco_extract 6_eco
+eco_misses "Repaired database"
+write_db $::env(RESULTS_DIR)/6_eco.odb

@@ -1,0 +1,37 @@
+# ============================================================================
+# write_views.tcl
+# Abstract LEF and one corner's timing model of a block
+# ============================================================================
+# Run once for each corner, with VIEWS_CORNER, VIEWS_ODB, VIEWS_SDC,
+# VIEWS_SPEF and VIEWS_DIR. Only that corner's Liberty is loaded, so the
+# model holds that corner's clock-to-output times alone.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+
+# The flow's read_liberty.tcl unsets a variable named corner, so the corner
+# is kept under another name.
+set view_corner $::env(VIEWS_CORNER)
+set ::env(CORNERS) $view_corner
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+read_db $::env(VIEWS_ODB)
+# Views of a placed block, for the top's synthesis and early checks, have no
+# parasitics yet.
+if {$::env(VIEWS_SPEF) ne ""} {
+  read_spef -corner $view_corner $::env(VIEWS_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+
+# The model carries the tree's own latency, not a source latency.
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+set design [[ord::get_db_block] getName]
+write_timing_model -scene $view_corner -library_name ${design}_$view_corner $::env(VIEWS_DIR)/${design}_$view_corner.lib
+
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
+}

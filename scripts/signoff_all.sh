@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh
+# Whole sign-off of every level and the project's checks
+# ============================================================================
+# Run by 'make signoff' once every level is built. Every step runs, and the
+# script fails at the end if any step failed or could not run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+failed=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if ! "$@"; then
+    failed+=("$name")
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Sign-off command, partitions first
+# ----------------------------------------------------------------------------
+for level in ece_slice ece_xor ece_top; do
+  step "signoff $level" signoff run signoff/$level.toml --out build/signoff/$level
+done
+
+# ----------------------------------------------------------------------------
+# Project checks on the final databases
+# ----------------------------------------------------------------------------
+for block in ece_slice ece_xor; do
+  step "scan shift $block" scripts/scan_shift_sim.py build/$block/final/final.odb --top $block --work build/scan/$block
+  step "slvt $block"       scripts/slvt_share.py build/$block/final/final.odb
+  step "floorplan $block"  openroad -python -exit scripts/check_floorplan.py build/$block/final/final.odb \
+                             --setup flow/$block/config.mk --freeze
+done
+step "slvt ece_top"      scripts/slvt_share.py build/ece_top/final/final.odb
+step "floorplan ece_top" openroad -python -exit scripts/check_floorplan.py build/ece_top/final/final.odb \
+                           --setup flow/ece_top/config.mk --freeze
+step "scan shift ece_top" scripts/scan_shift_sim.py build/ece_top/final/final.v \
+                            build/ece_xor/final/final.v build/ece_slice/final/final.v \
+                            --top ece_top --block-size 4 --work build/scan/ece_top
+step "four-state gates" scripts/xprop_sim.py --work build/xprop/gates --netlist build/ece_top/final/final.v \
+                          --netlist build/ece_xor/final/final.v --netlist build/ece_slice/final/final.v
+
+# Flat timing across both levels and the gate-level BIST cycle count have no
+# script yet, so they fail here until they do.
+step "flat timing"      test -x scripts/flat_timing.sh
+step "bist gate cycles" test -x scripts/bist_gate_cycles.sh
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if ((${#failed[@]})); then
+  printf 'signoff_all: failed: %s\n' "${failed[*]}"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "signoff_all: every level and check passed"
+echo "1 passed, 0 failed"
