@@ -26,6 +26,7 @@ ece_slice   global route                 +3.4      0        +11.0      0        
 ece_slice   routed, sign-off run 1       +3.6      0        +2.3       0        4     1,856        ``ece_slice/signoff_first.rst``
 ece_xor     placement                    +21.5     0        -6.5       n/a      n/a   3,305        ``ece_xor/place_timing.txt``
 ece_xor     global route                 -72.7     -2,160   -46.2      0        n/a   about 4,000  ``ece_xor/grt_ports.rst``
+ece_xor     routed, sign-off run 1       -51.2     n/a      -44.0      0        0     about 4,000  ``ece_xor/final.png``
 ece_top     placement, stand-in views    -231.9    -9,886   not judged n/a      n/a   not reached  ``ece_top/floorplan.rst``
 ece_top     placement, clock tree views  +10.5     0        -46.6      n/a      n/a   4,886        ``ece_top/place.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
