@@ -9,6 +9,7 @@
 # without misses passes through unchanged. ECO_BLOCK_TCL names the block's
 # own edits, sourced ahead of the repair.
 
+file mkdir $::env(REPORTS_DIR)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

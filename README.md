@@ -18,14 +18,14 @@ one logic channel a bank, ports on the south edge.
 ## Status
 
 The design is **not signed off**. Every level is placed at full size with
-setup met at SS. The parity slice is routed to GDS and has had a whole
-sign-off run, in which timing closed in every mode and corner and DRC and LVS
-found nothing, but IR drop, four router markers and the scan output buffers
-failed (runs/ece_slice/signoff_first.rst). The XOR partition is routed to
-GDS and misses timing in its first whole sign-off run by 51 ps of setup and
-44 ps of hold at its ingress ports, with IR drop (0.34%), DRC and LVS
-clean. The top is placed but has no
-clock tree or routing yet. The open items stand in `signoff/pending`. The
+setup met at SS. Both partitions are routed to GDS. The slice's first whole
+sign-off run closed timing in every mode and corner with DRC and LVS clean
+(runs/ece_slice/signoff_first.rst); its second run, after an ECO round,
+failed on -30 ps of setup and on routing and DRC markers that the ECO
+re-route made (runs/ece_slice/final.rst), so the best slice database is the
+flow's routed one. The XOR partition misses 51 ps of setup and 44 ps of hold
+at its ingress registers. The top is placed but has no clock tree or routing
+yet. The open items stand in `signoff/pending`. The
 figures below come from the runs recorded in `runs/`, at the commit that
 adds them.
 
