@@ -86,7 +86,6 @@ run's figures were written to ``runs/signoff.csv``:
    PASS  mutants      2 of 2 items passed, 1232 s
    SIGNOFF PASS ece_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The mutant check passed its bars (93.3% of all, 95% of control mutants),
-with three survivors that still want a sharper test: a row gate's test
-enable stuck at 1, a March engine read condition, and one macro's write
-enable stuck at 1.
+The mutant check passed its bars (93.3% of all and 100% of control
+mutants), with two survivors that still want a sharper test: a row gate's
+test enable stuck at 1 and a March engine read condition.
