@@ -66,7 +66,8 @@
       "+test=rewrite",
       "+test=parity",
       "+test=cases",
-      "+test=merge"
+      "+test=merge",
+      "+test=march"
     ],
     "timescale": "1ns/1ps"
   },

@@ -67,7 +67,8 @@
       "+test=rewrite",
       "+test=parity",
       "+test=cases",
-      "+test=merge"
+      "+test=merge",
+      "+test=march"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

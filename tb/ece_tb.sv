@@ -300,6 +300,22 @@ module ece_tb;
     sched_loaded[entry] = 1'b1;
   endtask
 
+  // A new word for the entry, with a read of each staging word after its
+  // write. The reads return 0 and carry random write data, which must not
+  // reach the staged words.
+  task automatic load_entry_read_back(input int entry);
+    sched_word[entry] = pattern({$urandom, $urandom});
+    sched_made[entry] = 1'b1;
+    wr(REG_SCHED_ADDR, 32'(entry));
+    for (int k = 0; k < 8; k++) begin
+      wr(REG_SCHED_DATA + 12'(4 * k), sched_word[entry][32*k +: 32]);
+      if (k < 7)
+        rd_expect(REG_SCHED_DATA + 12'(4 * k), 32'h0, 32'hFFFF_FFFF, $sformatf("SCHED_DATA%0d reads zero", k));
+    end
+    sched[entry]        = sched_word[entry];
+    sched_loaded[entry] = 1'b1;
+  endtask
+
   task automatic load_entries(input int entries[$]);
     foreach (entries[i])
       load_entry(entries[i]);
@@ -916,6 +932,51 @@ module ece_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Coupling faults, then a clean run after a failing one
+  // --------------------------------------------------------------------------
+
+  task automatic test_march();
+    bit [31:0] bist_status;
+    bit [31:0] fail0;
+    bit [31:0] fail1;
+    bit [31:0] bist_cycles;
+    int        stripe;
+
+    power_up();
+    configure(2'd1);
+
+    // With the aggressor above the victim, the last write of the victim in
+    // the descending elements comes after the aggressor's, so only the reads
+    // of the middle elements find these two. The third has its aggressor
+    // below the victim.
+    ece_tb_fault_pkg::arm_coupling("u_slice0.u_mem_b0_d1_h0", 8'hC7, 8'h35, 93, 1'b1);
+    ece_tb_fault_pkg::arm_coupling("u_xor.u_mem_sched", 6'h2D, 6'h0A, 171, 1'b0);
+    ece_tb_fault_pkg::arm_coupling("u_slice2.u_mem_b1_d0_h1", 8'h12, 8'hE8, 6, 1'b0);
+    run_bist("coupling faults", bist_status, fail0, fail1, bist_cycles);
+    check(ece_tb_fault_pkg::faulty_models == 3, $sformatf("%0d macro models took the three coupling faults", ece_tb_fault_pkg::faulty_models));
+    check(bist_status[1:0] == 2'b01 && fail0 == 32'h0020_0004 && fail1[0] == 1'b1,
+          $sformatf("coupling faults: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h, expected FAIL0 00200004 FAIL1 1", bist_status, fail0, fail1));
+
+    // START clears the fail bits of the run before
+    ece_tb_fault_pkg::disarm();
+    run_bist("clean run after a failing one", bist_status, fail0, fail1, bist_cycles);
+    check(bist_status[1:0] == 2'b11 && fail0 == 32'h0 && fail1[0] == 1'b0,
+          $sformatf("clean run after a failing one: BIST_STATUS %08h FAIL0 %08h FAIL1 %08h", bist_status, fail0, fail1));
+
+    // Traffic through the tested macros
+    load_entry(6'h1A);
+    stripe = new_stripe();
+    u_host.set_mark();
+    void'(send_next(stripe, 6'h1A));
+    repeat (20) @(posedge clk);
+    enable_with_waiting_beat("march");
+    void'(send_next(stripe, 6'h1A));
+    wait_host(8000, "traffic after the coupling faults");
+    drain("march");
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Core reset alone, in mid-traffic
   // --------------------------------------------------------------------------
 
@@ -1159,6 +1220,32 @@ module ece_tb;
   // Eviction: misses with every slot dirty, miss cost, hit during a flush
   // --------------------------------------------------------------------------
 
+  // With service pending, a hit chunk that follows another at full rate is
+  // held for one service window (and a parity wait) at most. It takes its
+  // beat 2 three cycles after the last beat ahead of it, so any more is time
+  // held at the hold stage.
+  localparam int WINDOW_CYCLES = 64;
+
+  task automatic check_windows(input int first_chunk, input int last_chunk, input string what);
+    longint held;
+    int     windows;
+    windows = 0;
+    for (int chunk = first_chunk; chunk <= last_chunk; chunk++) begin
+      if (!u_host.beat_cycle.exists(BEATS * chunk + 2) || !u_host.last_cycle.exists(chunk - 1)) begin
+        fail($sformatf("%s: chunk %0d or the chunk ahead of it was not sent", what, chunk));
+        continue;
+      end
+      held = u_host.beat_cycle[BEATS * chunk + 2] - u_host.last_cycle[chunk - 1] - 3;
+      $display("NOTE %s: chunk %0d held %0d cycles at the hold stage", what, chunk, held);
+      check(held <= WINDOW_CYCLES + 1,
+            $sformatf("%s: chunk %0d held %0d cycles, more than one %0d-cycle service window and a parity wait",
+                      what, chunk, held, WINDOW_CYCLES));
+      if (held >= WINDOW_CYCLES - 1)
+        windows++;
+    end
+    check(windows > 0, $sformatf("%s: no chunk met a full service window", what));
+  endtask
+
   task automatic test_evict();
     int        entries[$];
     int        order[$];
@@ -1215,6 +1302,7 @@ module ece_tb;
         first_id = id;
     end
     wait_host(20000, "hits with a miss");
+    check_windows(first_id + 2, id, "hits after the miss");
     void'(gbps_of(first_id + 1, id, beats, cycles));
     $display("NOTE evict: 5 hit chunks took %0d cycles, 5 chunks with one miss took %0d cycles", base_cycles, cycles);
     $display("FIGURE miss_cost_cycles %0d", cycles - base_cycles);
@@ -1387,6 +1475,22 @@ module ece_tb;
     for (int k = 0; k < 8; k++)
       void'(send_next(k % 2 ? second : third, entries[k], k % 3 == 1, -1, k % 4 == 3));
     wait_host(20000, "profile changes");
+
+    // A gap right after beat 0 with no merge pending, so the partition sees
+    // no beat at all in the cycles after the first beat takes its word
+    wait_loads(20000, "profile changes");
+    void'(send(second, entries[2], upcoming(second), 0, 1, 1));
+    void'(send(third, entries[4], upcoming(third), 0, 1, 3));
+    wait_host(20000, "gap after beat 0");
+
+    // An entry is rewritten with ENABLE clear and each staging word read
+    // back between the writes. Chunks granted after ENABLE use the new word.
+    wr(REG_CTRL, 32'h0);
+    load_entry_read_back(entries[6]);
+    wr(REG_CTRL, 32'h1);
+    void'(send_next(third, entries[6]));
+    void'(send_next(second, entries[6], 0, 1));
+    wait_host(20000, "rewritten entry");
     drain("parity");
     finish_run();
   endtask
@@ -1647,6 +1751,7 @@ module ece_tb;
       "parity":     begin limit_cycles = 60000;  test_parity();     end
       "cases":      begin limit_cycles = 80000;  test_cases();      end
       "merge":      begin limit_cycles = 80000;  test_merge();      end
+      "march":      begin limit_cycles = 40000;  test_march();      end
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

@@ -1,6 +1,6 @@
 // ============================================================================
 // ece_tb_fault_pkg.sv
-// Stuck-bit injection settings for the macro models
+// Fault injection settings for the macro models
 // ============================================================================
 
 package ece_tb_fault_pkg;
@@ -14,6 +14,15 @@ package ece_tb_fault_pkg;
   string stuck_paths[$];
   int    stuck_bits[$];
   bit    stuck_values[$];
+
+  // Coupling faults: a write to the aggressor word forces one bit of the
+  // victim word. March C- finds them only through the order of its reads
+  // and writes, so an engine with a changed order misses them.
+  string couple_paths[$];
+  int    couple_aggressors[$];
+  int    couple_victims[$];
+  int    couple_bits[$];
+  bit    couple_values[$];
 
   // Raised on every change, so each model compares its path once per change
   int    generation    = 0;
@@ -32,10 +41,25 @@ package ece_tb_fault_pkg;
     generation++;
   endfunction
 
+  function automatic void arm_coupling(string path, int aggressor, int victim, int bit_index, bit value);
+    couple_paths.push_back(path);
+    couple_aggressors.push_back(aggressor);
+    couple_victims.push_back(victim);
+    couple_bits.push_back(bit_index);
+    couple_values.push_back(value);
+    faulty_models = 0;
+    generation++;
+  endfunction
+
   function automatic void disarm();
     stuck_paths.delete();
     stuck_bits.delete();
     stuck_values.delete();
+    couple_paths.delete();
+    couple_aggressors.delete();
+    couple_victims.delete();
+    couple_bits.delete();
+    couple_values.delete();
     faulty_models = 0;
     generation++;
   endfunction

@@ -1,6 +1,6 @@
 // ============================================================================
 // fakeram_256x128.sv
-// Behavioural 256x128 macro model with stuck-bit hook
+// Behavioural 256x128 macro model with fault hooks
 // ============================================================================
 
 module fakeram_256x128 (
@@ -15,12 +15,16 @@ module fakeram_256x128 (
   logic [127:0] mem [0:255];
 
   // --------------------------------------------------------------------------
-  // Stuck-bit hook
+  // Fault hooks
   // --------------------------------------------------------------------------
 
   int           seen_generation = -1;
   logic [127:0] stuck_mask      = '0;
   logic [127:0] stuck_ones      = '0;
+  int           couple_aggressor[$];
+  int           couple_victim[$];
+  int           couple_bit[$];
+  bit           couple_value[$];
 
   function automatic logic [127:0] stuck(input logic [127:0] word);
     return (word & ~stuck_mask) | stuck_ones;
@@ -39,6 +43,22 @@ module fakeram_256x128 (
           ece_tb_fault_pkg::faulty_models++;
         end
       end
+      couple_aggressor.delete();
+      couple_victim.delete();
+      couple_bit.delete();
+      couple_value.delete();
+      foreach (ece_tb_fault_pkg::couple_paths[i]) begin
+        if (ece_tb_fault_pkg::path_matches($sformatf("%m"), ece_tb_fault_pkg::couple_paths[i])
+            && ece_tb_fault_pkg::couple_bits[i] >= 0 && ece_tb_fault_pkg::couple_bits[i] < 128
+            && ece_tb_fault_pkg::couple_victims[i] >= 0 && ece_tb_fault_pkg::couple_victims[i] < 256
+            && ece_tb_fault_pkg::couple_aggressors[i] != ece_tb_fault_pkg::couple_victims[i]) begin
+          couple_aggressor.push_back(ece_tb_fault_pkg::couple_aggressors[i]);
+          couple_victim.push_back(ece_tb_fault_pkg::couple_victims[i]);
+          couple_bit.push_back(ece_tb_fault_pkg::couple_bits[i]);
+          couple_value.push_back(ece_tb_fault_pkg::couple_values[i]);
+          ece_tb_fault_pkg::faulty_models++;
+        end
+      end
     end
   end
 
@@ -52,6 +72,9 @@ module fakeram_256x128 (
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= stuck(wd_in);
+        foreach (couple_aggressor[i])
+          if (couple_aggressor[i] == int'(addr_in))
+            mem[couple_victim[i]][couple_bit[i]] <= couple_value[i];
         ece_tb_fault_pkg::macro_writes++;
       end
       rd_out <= stuck(mem[addr_in]);
