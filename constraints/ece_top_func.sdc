@@ -104,8 +104,40 @@ port_delay $apb_edge 4500 \
 # ----------------------------------------------------------------------------
 # The tester drives the scan pins only in shift (ece_top_scan_shift.sdc).
 # Here they keep a quarter period each side, which leaves the rest for the
-# wires to the partitions' scan pins.
-port_delay $core_edge [expr {$clk_period / 4}] [get_ports scan_in*] [get_ports scan_out*]
+# wires to the partitions' scan pins. A top chain that starts or ends on an
+# APB register is timed on pclk instead, since its pin then reaches that
+# register alone. The chains exist once scan is inserted, after floorplan.
+set apb_registers [all_registers -clock pclk]
+set apb_scan_in   {}
+set apb_scan_out  {}
+set apb_scan_pins [get_pins -quiet -of_objects $apb_registers -filter "lib_pin_name == SI"]
+if {[llength $apb_scan_pins]} {
+  foreach object [get_fanin -to $apb_scan_pins -startpoints_only -flat] {
+    if {[string match scan_in* [get_full_name $object]]} {
+      lappend apb_scan_in [get_full_name $object]
+    }
+  }
+  set apb_outputs [get_pins -quiet -of_objects $apb_registers -filter "direction == output"]
+  foreach object [get_fanout -from $apb_outputs -endpoints_only -flat] {
+    if {[string match scan_out* [get_full_name $object]]} {
+      lappend apb_scan_out [get_full_name $object]
+    }
+  }
+}
+set core_scan_in  {}
+set core_scan_out {}
+foreach port [get_ports scan_in*] {
+  if {[lsearch -exact $apb_scan_in [get_full_name $port]] < 0} {
+    lappend core_scan_in [get_full_name $port]
+  }
+}
+foreach port [get_ports scan_out*] {
+  if {[lsearch -exact $apb_scan_out [get_full_name $port]] < 0} {
+    lappend core_scan_out [get_full_name $port]
+  }
+}
+port_delay $core_edge [expr {$clk_period / 4}] [get_ports -quiet $core_scan_in] [get_ports -quiet $core_scan_out]
+port_delay $apb_edge  [expr {$clk_period / 4}] [get_ports -quiet $apb_scan_in]  [get_ports -quiet $apb_scan_out]
 
 # ----------------------------------------------------------------------------
 # Resets

@@ -7,7 +7,9 @@
 # it uses. The partitions' abstracts (LEF and Liberty) are read from
 # ECE_SLICE_VIEWS and ECE_XOR_VIEWS (flow/ece_top/config.mk).
 
-TOP_CONFIG    := flow/ece_top/config.mk $(sort $(wildcard flow/ece_top/*.tcl)) \
+# The clock structure files feed the tree stage only.
+TOP_CLOCK     := flow/ece_top/clock.tcl flow/ece_top/pre_cts.tcl flow/scripts/top_post_cts.tcl
+TOP_CONFIG    := flow/ece_top/config.mk $(filter-out $(TOP_CLOCK),$(sort $(wildcard flow/ece_top/*.tcl))) \
                  constraints/ece_top_bist.sdc constraints/ece_top_scan_shift.sdc
 TOP_VIEWS      = $(call setting,ece_top,ADDITIONAL_LEFS) $(call setting,ece_top,PARTITION_SLOW_LIBS) \
                  $(call setting,ece_top,PARTITION_FAST_LIBS)
@@ -54,18 +56,23 @@ ece_top-place: ece_top-floorplan
 	  $(BUILD)/ece_top/floorplan/stamp $(TOP_VIEWS) \
 	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(PLACE_SCRIPTS)
 
-# The tree builder balances the partitions' clock pins by the insertion
-# delay that their views give. The top holds no memory of its own, so the
-# SRAM clock step of the shared hook finds nothing to do, and its own hook
-# repairs slew and hold only.
+# The top builds its clock in three parts (flow/ece_top/clock.tcl): gate
+# copies beside their registers, one tree for the registers and the copies
+# with no insertion delay, and a line of its own to each partition. The
+# setup repair after the tree takes the worst tenth of the failing
+# endpoints, because the rest are port paths that follow the tree's skew
+# and a full pass took over 40 minutes without moving them.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+
 ece_top-cts: ece_top-place
 	@$(STAGE) $(BUILD)/ece_top/cts \
 	  'cp $(BUILD)/ece_top/place/3_place.odb $(BUILD)/ece_top/place/3_place.sdc $(BUILD)/ece_top/cts/ && \
-	   $(call orfs,ece_top,cts) POST_CTS_TCL=flow/scripts/top_post_cts.tcl do-4_1_cts do-4_cts && \
+	   $(call orfs,ece_top,cts) PRE_CTS_TCL=flow/ece_top/pre_cts.tcl POST_CTS_TCL=flow/scripts/top_post_cts.tcl \
+	     CTS_ARGS="$(TOP_CTS_ARGS)" TNS_END_PERCENT=10 do-4_1_cts do-4_cts && \
 	   $(call top_check,cts,$(BUILD)/ece_top/cts/4_cts.odb) && \
 	   $(call timing,ece_top,cts,$(BUILD)/ece_top/cts/4_cts.odb,placement)' \
 	  $(BUILD)/ece_top/place/stamp $(TOP_VIEWS) $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(CTS_SCRIPTS) \
-	  flow/scripts/top_post_cts.tcl
+	  $(TOP_CLOCK)
 
 # The top's remaining setup misses after the tree are gating checks that
 # no resizing mends (runs/ece_top/cts.rst), and a repair round on them

@@ -1,14 +1,21 @@
 # ============================================================================
 # top_post_cts.tcl
-# Top clock tree hook: port budgets, scan enable and hold repair
+# Top clock tree hook: partition feeds, port budgets and repair
 # ============================================================================
 
-# The top's setup misses after the tree are gating checks of clock gates
-# that the tree builder clocks early, which no resizing mends. A setup
-# repair on them ran 620 iterations in 50 minutes with no gain in WNS, so
-# this hook repairs slew and hold only.
+# ----------------------------------------------------------------------------
+# Partition clock
+# ----------------------------------------------------------------------------
+# Each partition pin gets its line from the clock pin, legalized with the
+# tree, and is then padded against the mean register arrival.
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
+source $::env(TOP_FLOW_DIR)/clock.tcl
+top_partition_feed
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
+top_partition_balance
+detailed_placement
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
@@ -21,13 +28,24 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 utl::info FLW 912 "Slew violations after repair: [sta::max_slew_violation_count]."
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# With the gates beside their registers, the gating checks lose only the
+# gate's own delay and are repaired like any other path.
+repair_timing_helper
 
 # ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 # Shift paths and the registers behind clock gates are repaired with
 # scan_en free, as in the partitions.
-repair_timing_helper -hold
+# The resizer stops at a buffer count of 20% of the cells. The top has
+# few cells of its own beside its shift paths, so it may use 40%.
+unset_case_analysis [get_ports scan_en]
+repair_timing_helper -hold -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

@@ -1,0 +1,400 @@
+# ============================================================================
+# clock.tcl
+# Top clock structure: gate copies and partition feeds
+# ============================================================================
+# The tree builder counts a clock gate with the latency of its gated subtree
+# and a partition with the insertion delay of its view, and clocks both that
+# much before the registers. Across the top that cost the gates' enables up
+# to 300 ps (runs/ece_top/cts.rst). The top therefore builds its clock in
+# three parts. Each gate is copied so that every copy drives one cluster of
+# at most top_gate_sinks registers directly, with no tree of its own below
+# it. The tree is then built for the registers and the gate copies together,
+# with no insertion delay. Last, each partition gets a repeated line of its
+# own from the clock pin along the strips and channels, padded so that its
+# registers meet the top's.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set ::top_gate_cell      ICGx4_ASAP7_75t_L
+set ::top_gate_sinks     20
+set ::top_gate_radius_um 12
+set ::top_feed_cell      BUFx12f_ASAP7_75t_L
+set ::top_feed_grid_um   5
+set ::top_feed_step_um   60
+set ::top_delay_cell     BUFx24_ASAP7_75t_L
+set ::top_delay_ps       25
+set ::top_feed_tolerance 10
+
+# ----------------------------------------------------------------------------
+# Clock gate copies
+# ----------------------------------------------------------------------------
+# Sinks grouped by k-means on their positions (dbu)
+proc top_clusters {points count} {
+  set sorted  [lsort -integer -index 0 $points]
+  set centers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set point [lindex $sorted [expr {int(($index + 0.5) * [llength $points] / $count)}]]
+    lappend centers [lrange $point 0 1]
+  }
+  for {set round 0} {$round < 12} {incr round} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best     0
+      set distance ""
+      set index    0
+      foreach center $centers {
+        set d [expr {abs($x - [lindex $center 0]) + abs($y - [lindex $center 1])}]
+        if {$distance eq "" || $d < $distance} {
+          set distance $d
+          set best     $index
+        }
+        incr index
+      }
+      lset groups $best [linsert [lindex $groups $best] end $point]
+    }
+    set centers {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set size [expr {max(1, [llength $group])}]
+      lappend centers [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    }
+  }
+  return [list $groups $centers]
+}
+
+# Largest distance of a sink from its cluster's center (dbu)
+proc top_cluster_radius {groups centers} {
+  set largest 0
+  foreach group $groups center $centers {
+    foreach point $group {
+      set distance [expr {abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1])}]
+      set largest  [expr {max($largest, $distance)}]
+    }
+  }
+  return $largest
+}
+
+# A new pin on a net that may be marked dont_touch (the scan enable)
+proc top_connect {iterm net} {
+  set touch [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $touch
+}
+
+# Every gate and its copies move to new gated nets with plain names, so that
+# the tree builder can be told to leave them alone. Returns those nets.
+proc top_gate_copies {} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::top_gate_cell]
+  set gates  {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+
+  set radius [expr {$::top_gate_radius_um * [$block getDbUnitsPerMicron]}]
+  set nets   {}
+  set copies 0
+  set number 0
+  foreach gate $gates {
+    set gated  [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+      }
+    }
+    # A cluster whose registers are spread wider than top_gate_radius_um
+    # would put a long wire behind its copy, so the count grows until none
+    # is.
+    set count [expr {int(ceil([llength $points] / double($::top_gate_sinks)))}]
+    while {1} {
+      lassign [top_clusters $points $count] groups centers
+      if {[top_cluster_radius $groups $centers] <= $radius || $count >= [llength $points]} {
+        break
+      }
+      set count [expr {min([llength $points], $count + max(1, $count / 4))}]
+    }
+
+    set clock  [[$gate findITerm CLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test   [[$gate findITerm SE] getNet]
+    $gate swapMaster $master
+    [$gate findITerm GCLK] disconnect
+    odb::dbNet_destroy $gated
+
+    set index 0
+    foreach group $groups center $centers {
+      if {[llength $group] == 0} {
+        continue
+      }
+      if {$index == 0} {
+        set copy $gate
+      } else {
+        set copy [odb::dbInst_create $block $master "[$gate getName]_copy$index"]
+        [$copy findITerm CLK] connect $clock
+        top_connect [$copy findITerm ENA] $enable
+        top_connect [$copy findITerm SE] $test
+        incr copies
+      }
+      set net [odb::dbNet_create $block "gated_clk_${number}_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach point $group {
+        [lindex $point 2] connect $net
+      }
+      $copy setLocation {*}[lmap value $center {expr {int($value)}}]
+      $copy setPlacementStatus PLACED
+      lappend nets [$net getName]
+      incr index
+    }
+    incr number
+  }
+  utl::info FLW 960 "[llength $gates] clock gates: $copies copies added, [llength $nets] gated nets."
+  return $nets
+}
+
+# ----------------------------------------------------------------------------
+# Partition clock pins
+# ----------------------------------------------------------------------------
+proc top_partitions {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc top_partition_detach {} {
+  foreach inst [top_partitions] {
+    [$inst findITerm clk] disconnect
+  }
+  utl::info FLW 961 "Took [llength [top_partitions]] partition clock pins off the clock net."
+}
+
+# Rising clock arrival at a pin, in ps, at one corner
+proc top_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  if {![dict exists $times clk $corner]} {
+    utl::error FLW 962 "No clock arrival at $pin_name."
+  }
+  return [expr {[dict get $times clk $corner] * 1e12}]
+}
+
+# The insertion delay that a partition's slow view gives its clock pin (ps)
+proc top_insertion {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file rootname [file tail $lib]] ne "${master}_slow"} {
+      continue
+    }
+    set text [read [set channel [open $lib]]]
+    close $channel
+    if {[regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> delay]} {
+      return $delay
+    }
+  }
+  utl::error FLW 963 "No clock insertion delay for $master in SLOW_LIB_FILES."
+}
+
+# ----------------------------------------------------------------------------
+# Partition feeds
+# ----------------------------------------------------------------------------
+# The free area is what the rows cover, on a grid of top_feed_grid_um.
+proc top_free_grid {} {
+  set block [ord::get_db_block]
+  set step  [expr {int($::top_feed_grid_um * [$block getDbUnitsPerMicron])}]
+  set free  [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [expr {[$box xMin] / $step}]} {$x * $step + $step / 2 <= [$box xMax]} {incr x} {
+      for {set y [expr {[$box yMin] / $step}]} {$y * $step + $step / 2 <= [$box yMax]} {incr y} {
+        if {$x * $step + $step / 2 >= [$box xMin] && $y * $step + $step / 2 >= [$box yMin]} {
+          dict set free "$x $y" 1
+        }
+      }
+    }
+  }
+  return [list $step $free]
+}
+
+proc top_nearest_free {free step x y} {
+  set cx [expr {$x / $step}]
+  set cy [expr {$y / $step}]
+  for {set radius 0} {$radius < 50} {incr radius} {
+    for {set dx -$radius} {$dx <= $radius} {incr dx} {
+      for {set dy -$radius} {$dy <= $radius} {incr dy} {
+        if {[dict exists $free "[expr {$cx + $dx}] [expr {$cy + $dy}]"]} {
+          return [list [expr {$cx + $dx}] [expr {$cy + $dy}]]
+        }
+      }
+    }
+  }
+  utl::error FLW 964 "No free row area near ($x, $y)."
+}
+
+# Shortest path over free grid cells, from one cell to another
+proc top_path {free from to} {
+  set previous [dict create $from ""]
+  set queue    [list $from]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue cell]
+    if {$cell eq $to} {
+      break
+    }
+    lassign $cell x y
+    foreach next [list [list [expr {$x + 1}] $y] [list [expr {$x - 1}] $y] \
+                       [list $x [expr {$y + 1}]] [list $x [expr {$y - 1}]]] {
+      if {[dict exists $free $next] && ![dict exists $previous $next]} {
+        dict set previous $next $cell
+        lappend queue $next
+      }
+    }
+  }
+  if {![dict exists $previous $to]} {
+    utl::error FLW 965 "No path through the free area from $from to $to."
+  }
+  set path {}
+  for {set cell $to} {$cell ne ""} {set cell [dict get $previous $cell]} {
+    set path [linsert $path 0 $cell]
+  }
+  return $path
+}
+
+proc top_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setSourceType TIMING
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc top_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Each partition pin is driven through a line of top_feed_cell repeaters,
+# one every top_feed_step_um of path, that starts at the clock pin.
+proc top_partition_feed {} {
+  set block  [ord::get_db_block]
+  set port   [$block findBTerm clk]
+  set source [$port getNet]
+  lassign [top_free_grid] step free
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set start  [top_nearest_free $free $step $port_x $port_y]
+  set every  [expr {max(1, int($::top_feed_step_um / $::top_feed_grid_um))}]
+
+  foreach inst [top_partitions] {
+    set name [$inst getName]
+    set pin  [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set path [top_path $free $start [top_nearest_free $free $step $pin_x $pin_y]]
+
+    set net   $source
+    set count 0
+    for {set index 0} {$index < [llength $path]} {incr index $every} {
+      lassign [lindex $path $index] x y
+      set buffer [top_clock_buffer clkfeed_${name}_$count $::top_feed_cell \
+                    [expr {$x * $step}] [expr {$y * $step}]]
+      [$buffer findITerm A] connect $net
+      set net [top_clock_net clkfeed_${name}_net$count]
+      [$buffer findITerm Y] connect $net
+      incr count
+    }
+    lassign [lindex $path end] x y
+    set buffer [top_clock_buffer clkfeed_${name}_$count $::top_feed_cell \
+                  [expr {$x * $step}] [expr {$y * $step}]]
+    [$buffer findITerm A] connect $net
+    set net [top_clock_net clkfeed_${name}_net$count]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    utl::info FLW 966 [format "Partition %s fed through %d repeaters over %.0f um." \
+      $name [expr {$count + 1}] [expr {[llength $path] * $::top_feed_grid_um}]]
+  }
+}
+
+# Delay buffers ahead of every load of a net but the ones named
+proc top_delay_ahead {net keep count prefix} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $keep [[$iterm getInst] getName]] < 0} {
+      lappend loads $iterm
+    }
+  }
+  set anchor [lindex $loads 0]
+  lassign [$anchor getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [top_clock_buffer ${prefix}_$index $::top_delay_cell $x $y]
+    set next   [top_clock_net ${prefix}_net$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    set net $next
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Pads each feed, or the registers' root where a feed is too slow, so that
+# each partition's registers meet the mean register arrival at SS.
+proc top_partition_balance {} {
+  set corner [lindex $::env(CORNERS) 0]
+  set block  [ord::get_db_block]
+  estimate_parasitics -placement
+
+  set source [[$block findBTerm clk] getNet]
+  set feeds  {}
+  foreach inst [top_partitions] {
+    lappend feeds clkfeed_[$inst getName]_0
+  }
+
+  set late 0
+  foreach inst [top_partitions] {
+    set name   [$inst getName]
+    set target [expr {[mean_clock_arrival clk $corner] - [top_insertion [[$inst getMaster] getName]]}]
+    set late   [expr {max($late, [top_arrival $name/clk $corner] - $target)}]
+  }
+  if {$late > $::top_feed_tolerance} {
+    set count [expr {int(ceil($late / $::top_delay_ps))}]
+    top_delay_ahead $source $feeds $count clkdelay_registers
+    estimate_parasitics -placement
+    utl::info FLW 967 "Registers' root delayed by $count cells."
+  }
+
+  foreach inst [top_partitions] {
+    set name   [$inst getName]
+    set target [expr {[mean_clock_arrival clk $corner] - [top_insertion [[$inst getMaster] getName]]}]
+    set early  [expr {$target - [top_arrival $name/clk $corner]}]
+    set count  0
+    set step   [expr {int(round($early / $::top_delay_ps))}]
+
+    # The cells' delay depends on their load, so the first estimate is
+    # corrected one cell at a time.
+    while {$step > 0 && $count < 40} {
+      set net [[[$block findInst clkfeed_${name}_0] findITerm Y] getNet]
+      top_delay_ahead $net {} $step clkdelay_${name}_$count
+      estimate_parasitics -placement
+      incr count $step
+      set early [expr {$target - [top_arrival $name/clk $corner]}]
+      set step  [expr {$early > $::top_delay_ps / 2.0 ? 1 : 0}]
+    }
+    utl::info FLW 968 [format "Partition %s clock %.1f ps, target %.1f ps, %d delay cells." \
+      $name [top_arrival $name/clk $corner] $target $count]
+  }
+}
