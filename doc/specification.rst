@@ -129,6 +129,41 @@ configuration, its traffic and the schedule SRAM are untouched. A write that
 was in flight may or may not have been performed. The first access after the
 APB reset ends completes normally.
 
+2.5 Clock distribution
+----------------------
+
+Each partition has its own clock tree from its ``clk`` pin. The macros'
+clock pins are taken off the tree builder's net and hung on the register
+tree through two buffers of their own, about 30 ps ahead of the registers'
+mean arrival (section 13.2). Each partition's slow view gives the insertion
+delay of its tree, which the top allows for.
+
+The top's clock is built in three parts, so that neither its clock gates
+nor the partitions are clocked early by the latency below them.
+
+1. Each of the top's 20 clock gates is copied, so that each copy sits among
+   a cluster of at most 20 of its registers and drives them directly. The 20
+   gates become 296 copies.
+2. One tree is built from ``clk`` for the top's registers and the gate
+   copies together, with no insertion delay counted for either. A gated
+   register therefore sees the gate's own delay after the ungated ones, and
+   a gate's enable has the period less that delay.
+3. Each partition's ``clk`` pin is fed by a line of repeaters of its own,
+   routed from the ``clk`` pin along the strips and channels, and padded with
+   delay cells so that the pin's arrival at SS is the top's mean register
+   arrival less the partition's insertion delay. Where a line is slower than
+   that, the registers' root is delayed instead.
+
+The table gives the insertion delays of the partitions' slow views, which
+set the targets of the partition feeds.
+
+============== ======================== ===========================
+Partition      Insertion delay, SS      Insertion delay, FF
+============== ======================== ===========================
+``ece_slice``  273 ps                   188 ps
+``ece_xor``    284 ps                   198 ps
+============== ======================== ===========================
+
 3 Modes
 =======
 
@@ -422,6 +457,16 @@ The merge rate also depends on the controller resuming load beats as soon
 as ``ld_ready`` rises. The miss cost measured in the ``misses`` testbench
 run replaces the figures of this section, and the sustained rate measured in
 the ``workload`` run is reported against 281.6 Gb/s.
+
+The testbench shows a third limit. With only load merges pending and the
+bench's controller returning beats at one a cycle, the merge path takes
+about one load beat every two cycles, because the load port's two merge
+credits return a cycle after each pop. The service flag then drops every
+few cycles and a window closes after about three, so full 64-cycle windows
+occur only while flush READs are pending as well (``evict`` run). The merge
+figures of the table above are therefore optimistic by up to a factor of
+two. The measured cost of a miss is 250 cycles (``bench_miss_cost_cycles`` in
+the sign-off record).
 
 7 Ordering rules
 ================
