@@ -142,8 +142,8 @@ The top's clock is built in three parts, so that neither its clock gates
 nor the partitions are clocked early by the latency below them.
 
 1. Each of the top's 20 clock gates is copied, so that each copy sits among
-   a cluster of at most 20 of its registers and drives them directly. The 20
-   gates become 296 copies.
+   a cluster of at most 20 of its registers, all within 12 um of the
+   cluster's center, and drives them directly. The 20 gates become 618.
 2. One tree is built from ``clk`` for the top's registers and the gate
    copies together, with no insertion delay counted for either. A gated
    register therefore sees the gate's own delay after the ungated ones, and
