@@ -64,6 +64,10 @@ ece_top-place: ece_top-floorplan
 # and a full pass took over 40 minutes without moving them.
 TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
+# The top's stages run on 12 threads, a fixed count of their own, because
+# its detailed route is the longest step of the build.
+ece_top-%: NUM_CORES = 12
+
 ece_top-cts: ece_top-place
 	@$(STAGE) $(BUILD)/ece_top/cts \
 	  'cp $(BUILD)/ece_top/place/3_place.odb $(BUILD)/ece_top/place/3_place.sdc $(BUILD)/ece_top/cts/ && \

@@ -34,8 +34,11 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup repair
 # ----------------------------------------------------------------------------
 # With the gates beside their registers, the gating checks lose only the
-# gate's own delay and are repaired like any other path.
-repair_timing_helper
+# gate's own delay and are repaired like any other path. The repair stops
+# after 300 moves: the worst endpoints left are port paths whose registers
+# sit on early leaves, where a run of 790 moves in 30 minutes gained
+# nothing (runs/ece_top/cts.rst).
+repair_timing_helper -setup -max_iterations 300
 
 # ----------------------------------------------------------------------------
 # Hold repair

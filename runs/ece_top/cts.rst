@@ -98,3 +98,59 @@ gates' early clock allowed for, rather than more repair.
 
 Not reached in either run: global and detailed routing, GDS, the sign-off
 run, flat timing and the gate-level BIST count on the top's netlist.
+
+Third structure: gate copies, one tree and partition feeds
+==================================================================
+
+Trials on the placed database
+-----------------------------
+
+The tree builder puts every sink that is not a register clock pin, gates
+and partitions alike, on a macro tree, counts each with the latency below
+it, and balances the register tree against that tree with delay buffers.
+Four trials on the placed top (``3_place.odb``, same build) separated the
+causes. Arrivals are at SS, before any repair.
+
+============================================ ================ ================= ===================
+Trial                                        Mean register    Gate clock, ahead Worst gating check
+                                             arrival          of its registers
+============================================ ================ ================= ===================
+partitions off the tree, gates as built      768 ps           227 ps            -344 ps
+gate copies (20 registers), partitions on    965 ps           72 ps             not repaired
+the tree with their insertion delay
+gate copies, partitions off, one tree        574 ps           0 to 35 ps        not repaired
+without insertion delay
+as above, partitions fed from the clk pin    721 ps           0 to 35 ps        not repaired
+and padded to the mean
+============================================ ================ ================= ===================
+
+With the partitions on the tree, the registers wait for the partitions'
+insertion delay plus the macro tree's own depth (965 ps). Taken off the
+tree and fed by lines of their own, the partitions land within 15 ps of
+their targets, and the registers' root needs only two delay cells:
+
+.. code-block:: text
+
+   [INFO FLW-0966] Partition u_xor fed through 11 repeaters over 595 um.
+   [INFO FLW-0967] Registers' root delayed by 2 cells.
+   [INFO FLW-0968] Partition u_slice0 clock 429.7 ps, target 436.2 ps, 6 delay cells.
+   [INFO FLW-0968] Partition u_xor clock 413.8 ps, target 425.4 ps, 0 delay cells.
+
+The first flow run of this structure copied each gate into groups of 20
+registers by count alone. The setup repair took the gating checks from
+-273 ps to off the worst list, but hold repair found 7,381 failing
+endpoints at FF, the worst -217 ps. The path report showed the cause: a
+copy of ``u_delta3_stage_b``'s gate drove 20 registers spread over about
+100 um, with 55 ps of wire behind it. The clusters are therefore also held
+within 12 um of their center, which gives 618 gates in place of 296.
+
+The same run also showed a clock-crossing miss of -222 ps on
+``u_csr.u_apb.request_write``'s scan input, which ``scan_in[0]`` reaches
+directly: the pin's delay was referenced to clk's mean arrival (803 ps) and
+charged against the one-period crossing bound. That pin is now timed on
+pclk.
+
+A full setup repair after the tree then ran over 40 minutes on 1,248
+endpoints without moving the worst (``u_load_port.ld_req_addr``, -143 ps,
+a port path whose register sits on an early leaf in the notch strip), so
+the repair takes the worst tenth of the failing endpoints.
