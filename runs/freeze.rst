@@ -62,3 +62,25 @@ The utilization figures count flops at the area of their scan twins, which
 replace them after floorplan. Cells added later by the clock tree, hold and
 timing repair raise the slice to 53.8% and the XOR partition to 50.5% in
 their final databases.
+
+Mutant survivors after freeze
+-----------------------------
+
+The mutant draws of the three sign-off configurations left twelve
+survivors before freeze. The testbench now catches ten of them, with
+coupling faults in the macro models, a ``march`` run and sharper ``evict``
+and ``parity`` runs, each seen in a mutant run of its configuration. Two
+remain, and both are judged equivalent by reasoning, with no proof run:
+
+- ``u_flush_arbiter.version`` loaded every cycle (``flush_start`` stuck at
+  1). The sequencer changes the flush stripe and version only in the cycle
+  before ``flush_start``, and cannot change them again before the flush's
+  record beat is accepted, so the register always holds the same value as
+  the latch would. A core reset in between clears the arbiter's capture,
+  FIFO and beat count, so nothing reads the value before the next start.
+- The slice's write register gate always open (``test_enable`` stuck at 1).
+  The write register is read only in the cycle after an UPDATE or READ has
+  loaded it, so the mutant changes ``rd_data`` only while ``rd_valid`` is
+  low, and the macros' data pins only while they are not written. The top
+  configuration's draw sets the same mutant aside as changing idle pins.
+  The specification does not promise that ``rd_data`` holds between reads.

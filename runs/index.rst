@@ -37,6 +37,7 @@ ece_top     placement, clock tree views  +10.5     0        -46.6      n/a      
 ece_top     frozen RTL, placement        +19.5     0        -7.8       n/a      n/a   not recorded ``ece_top/cts.rst``
 ece_top     frozen RTL, clock tree       -207.5    -48,968  not read   n/a      n/a   not recorded ``ece_top/cts.rst``
 ece_top     capture fix, clock tree      not read  n/a      -150.6     n/a      n/a   not recorded ``ece_top/cts.rst``
+ece_top     gate copies, partition feeds -149.0    -7,336   -64.9      n/a      n/a   not recorded ``ece_top/cts.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

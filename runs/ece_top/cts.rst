@@ -154,3 +154,57 @@ A full setup repair after the tree then ran over 40 minutes on 1,248
 endpoints without moving the worst (``u_load_port.ld_req_addr``, -143 ps,
 a port path whose register sits on an early leaf in the notch strip), so
 the repair takes the worst tenth of the failing endpoints.
+
+Flow run with clusters of 12 um
+-------------------------------
+
+The tree stage was run again with the clusters held within 12 um, the
+setup repair capped at 300 moves on the worst tenth of its endpoints, and
+12 threads. The clock structure came out as planned:
+
+.. code-block:: text
+
+   [INFO FLW-0960] 20 clock gates: 598 copies added, 618 gated nets.
+   [INFO FLW-0967] Registers' root delayed by 3 cells.
+   [INFO FLW-0968] Partition u_slice0 clock 453.2 ps, target 452.9 ps, 7 delay cells.
+   [INFO FLW-0968] Partition u_slice2 clock 442.6 ps, target 452.9 ps, 12 delay cells.
+   [INFO FLW-0968] Partition u_slice3 clock 460.9 ps, target 452.9 ps, 13 delay cells.
+   [INFO FLW-0968] Partition u_xor clock 438.6 ps, target 442.2 ps, 1 delay cells.
+
+The table gives the repairs of the stage hook.
+
+=========================== =========================== ===========================
+Repair                      Before                      After
+=========================== =========================== ===========================
+setup, SS                   -275.4 ps, 1,248 endpoints  -149.0 ps, 940 endpoints
+hold, FF (scan_en free)     -209.8 ps, 7,240 endpoints  -64.9 ps, 186 hold buffers
+=========================== =========================== ===========================
+
+The worst setup endpoint before the repair was a gate copy's enable
+(``u_ingress.u_head_gate.u_icg_copy12``), and after it
+``u_load_port.ld_req_addr[38]``.
+
+The gating checks left the worst list during the setup repair. The worst
+setup paths left are port paths into the load request register, which
+sits on an early leaf in the notch strip (about 80 ps before the mean), and
+whose logic from ``ld_req_ready`` already takes about 490 ps of the 497 ps
+that the port budget leaves. The worst hold paths at the start were the
+ingress input registers, which the input budget's zero minimum delay meets
+on a gated clock.
+
+The stage then failed in the hook's last legalization:
+
+.. code-block:: text
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 186 hold buffers.
+   [INFO DPL-0034] Detailed placement failed on the following 61 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 61 cells are 33 hold buffers, three input buffers and ingress
+registers (``u_ingress.head_*``, ``u_ingress.spare_*``), all in the west
+strip beside ``u_xor``. That strip held 53% of its row area in cells after
+placement, before the gate copies and the hold buffers of the ingress
+ports were added there. The strip's width (15 um) and the hold of the
+ingress ports decide the next run. Not reached: global and detailed
+routing, GDS, the top's sign-off run and flat timing.

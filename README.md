@@ -19,21 +19,25 @@ four columns, one logic channel a bank, ports on the south edge.
 
 The design is **not signed off**. The RTL is frozen at commit 412e632
 (runs/freeze.rst), with one change since, for a report. Both partitions are
-routed to GDS from the frozen RTL. The slice's third whole sign-off run
-passed every check but the record row (runs/ece_slice/freeze.rst). The XOR
-partition's fourth run passed DRC, LVS, routing and every check but three:
-hold at its input registers (-8.9 ps at FF), the slew limit on one net of
-91 loads, and one output register 1.4 ps past the port skew limit
+routed to GDS from the frozen RTL. The slice's whole sign-off run gives
+SIGNOFF PASS and is recorded in `runs/signoff.csv` (runs/ece_slice/freeze.rst).
+The XOR partition's fourth run passed DRC, LVS, routing and every check but
+three: hold at its input registers (-8.9 ps at FF), the slew limit on one
+net of 91 loads, and one output register 1.4 ps past the port skew limit
 (runs/ece_xor/freeze.rst).
 
-The top is placed on the partitions' final views and its clock tree is
-built, but the gating checks of its clock gates miss by up to 290 ps after
-the tree, because the gates are clocked early by the latency of their wide
-subtrees, and hold between gated and ungated registers stopped at the
-repair's buffer limit with -150 ps left (runs/ece_top/cts.rst). The top has no routing, GDS or sign-off
-run yet, so flat timing has not run. The gate-level BIST count (5,126
-cycles, all 33 macros pass) and the four-state run passed on the top's
-synthesized netlist with both partitions' final netlists.
+The top is placed on the partitions' final views. Its clock is built from
+copies of its clock gates beside their registers, one tree for registers
+and copies, and a repeated line from the clock pin to each partition,
+padded so that every partition's registers meet the top's within 10 ps at
+SS (doc/specification.rst, section 2.5). That took the gating checks off
+the worst list. The tree stage still stops: after repair, setup is
+-149.0 ps on port paths into the load request register and hold -64.9 ps,
+and the last legalization fails on 61 cells in the crowded west strip
+(runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
+so flat timing has not run. The gate-level BIST count (5,126 cycles, all
+33 macros pass) and the four-state run passed on the top's synthesized
+netlist with both partitions' final netlists.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -42,7 +46,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top +19.5 ps placed, -291 ps at gating checks after the tree | sign-off runs of the frozen builds |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top +19.5 ps placed, -149.0 ps setup and -64.9 ps hold after the tree | sign-off runs of the frozen builds |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
@@ -85,7 +89,7 @@ level. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `scripts/ci.sh` | the test command: lock, design, testbench, coverage and mutants, both partitions through placement, early sign-off of every level, the flat timing cases and the project's own checks |
 | `make views` | both partitions to GDS and their abstract and timing views |
-| `make ece_top-final` | the top to GDS on those views (it stops at present in the clock tree stage, see Status) |
+| `make ece_top-final` | the top to GDS on those views (it stops at present in the clock tree stage's legalization, see Status) |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make signoff` | every level to GDS, the whole sign-off of each level, flat timing, the gate-level BIST count, scan shift and four-state runs on the final netlists |
 
@@ -96,5 +100,5 @@ once, at the top's configuration.
 
 `build/` holds every result and is made by the flow; it may be a link to a
 scratch disk. Each stage reruns when the content of its inputs or settings
-changes, and its thread count (`NUM_CORES`, 6) is kept fixed so that runs
-repeat exactly.
+changes, and its thread count (`NUM_CORES`, 6 for the partitions and 12 for
+the top) is kept fixed so that runs repeat exactly.
