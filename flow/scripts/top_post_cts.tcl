@@ -51,7 +51,10 @@ unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
 
-detailed_placement
+# The west strip is 15 um wide and fills with the ingress registers, their
+# gate copies and hold buffers, so cells may move further along it than
+# the default allows.
+detailed_placement -max_displacement {500 400}
 check_placement -verbose
 estimate_parasitics -placement
 global_connect

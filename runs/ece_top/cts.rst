@@ -208,3 +208,38 @@ placement, before the gate copies and the hold buffers of the ingress
 ports were added there. The strip's width (15 um) and the hold of the
 ingress ports decide the next run. Not reached: global and detailed
 routing, GDS, the top's sign-off run and flat timing.
+
+Legalization along the west strip
+---------------------------------
+
+The hook's last legalization now lets cells move up to 400 rows
+(108 um) along the strip instead of 100, and the stage's legalization
+passed with the same repair figures as above (setup -149.0 ps, hold
+-64.9 ps, 186 hold buffers). The stage's own check then failed on 534 of
+the 618 clock gates:
+
+.. code-block:: text
+
+   CHECK FAIL: Clock gate u_delta1_stage.u_clock_gate.u_icg_copy3 has its test enable off scan_en
+
+The check follows each gate's test enable back through at most eight
+buffers to ``scan_en``. Traced by hand, the enable of that gate passes more
+than fifteen ``BUFx16f`` cells in a single chain (``wire*`` and
+``load_slew*`` buffers), which the slew repair strung along the scan enable
+net across the die. The gates are on ``scan_en``, but the buffer chain is
+longer than a tree should be, so both the check's depth and the scan enable
+tree are open. The stage therefore still stops, after legalization.
+
+A global route of that stage's database (``4_cts.odb``, run on a scratch
+copy outside the build) stopped in pin access before routing:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice0/bist_done (ece_slice).
+   [ERROR DRT-0073] No access point for u_slice2/bist_done (ece_slice).
+   [ERROR DRT-0073] No access point for u_slice1/bist_done (ece_slice).
+   [ERROR DRT-0073] No access point for u_xor/bist_fail (ece_xor).
+
+The four pins are 24 nm wide M5 pins on the partitions' south edges
+(``bist_done`` at x = 83.6 um of the slice, ``bist_fail`` at x = 51.7 um of
+the XOR partition). What blocks their access has not been found yet.

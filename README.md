@@ -33,8 +33,9 @@ padded so that every partition's registers meet the top's within 10 ps at
 SS (doc/specification.rst, section 2.5). That took the gating checks off
 the worst list. The tree stage still stops: after repair, setup is
 -149.0 ps on port paths into the load request register and hold -64.9 ps,
-and the last legalization fails on 61 cells in the crowded west strip
-(runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
+and the stage's check finds 534 clock gates whose scan enable passes more
+than eight buffers in one chain. A trial global route of that database
+stopped on four partition pins without access (runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
 so flat timing has not run. The gate-level BIST count (5,126 cycles, all
 33 macros pass) and the four-state run passed on the top's synthesized
 netlist with both partitions' final netlists.
@@ -89,7 +90,7 @@ level. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `scripts/ci.sh` | the test command: lock, design, testbench, coverage and mutants, both partitions through placement, early sign-off of every level, the flat timing cases and the project's own checks |
 | `make views` | both partitions to GDS and their abstract and timing views |
-| `make ece_top-final` | the top to GDS on those views (it stops at present in the clock tree stage's legalization, see Status) |
+| `make ece_top-final` | the top to GDS on those views (it stops at present in the clock tree stage's check, see Status) |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make signoff` | every level to GDS, the whole sign-off of each level, flat timing, the gate-level BIST count, scan shift and four-state runs on the final netlists |
 
