@@ -240,6 +240,13 @@ copy outside the build) stopped in pin access before routing:
    [ERROR DRT-0073] No access point for u_slice1/bist_done (ece_slice).
    [ERROR DRT-0073] No access point for u_xor/bist_fail (ece_xor).
 
-The four pins are 24 nm wide M5 pins on the partitions' south edges
-(``bist_done`` at x = 83.6 um of the slice, ``bist_fail`` at x = 51.7 um of
-the XOR partition). What blocks their access has not been found yet.
+The four pins are 24 nm wide M5 pins on the partitions' south edges. No
+cell or supply shape lies within 1 um of them. Every M5 pin of the
+partitions is off the top's M5 track grid (origin 12 nm, pitch 48 nm): the
+pin centers of ``u_slice0``, ``u_slice1`` and ``u_xor`` fall 36 nm past a
+track and those of ``u_slice2`` 42 nm past one, because the partitions'
+origins (for example 113.940 um) are not placed on that grid. The router
+found off-track access for all the other pins but these four. The fix
+belongs to the partition placement (``flow/ece_top/macros.tcl``): each
+origin on a multiple that puts the partitions' M3 and M5 pins on the top's
+tracks (36 nm and 48 nm pitches) and their M4 pins on the horizontal ones.

@@ -35,7 +35,8 @@ the worst list. The tree stage still stops: after repair, setup is
 -149.0 ps on port paths into the load request register and hold -64.9 ps,
 and the stage's check finds 534 clock gates whose scan enable passes more
 than eight buffers in one chain. A trial global route of that database
-stopped on four partition pins without access (runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
+stopped on four partition pins without access, because the partitions are
+placed with their M5 pins off the top's track grid (runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
 so flat timing has not run. The gate-level BIST count (5,126 cycles, all
 33 macros pass) and the four-state run passed on the top's synthesized
 netlist with both partitions' final netlists.
