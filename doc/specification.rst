@@ -722,14 +722,33 @@ XOR          22,892     1,556.1     3,278.2        46%          86.400 x 121.770
 ============ ========== =========== ============== ============ ================== ==============
 
 The top's own logic synthesizes to 24,651 cells and 3,632 um2. Its outline
-follows from the partitions' dies by the rules of section 11.2. The
-northwest row needs 15 + 86.94 + 12 + 132.786 = 246.726 um, which is half
-the box width, and the south arm needs 40.23 + 184.14 + 11.88 = 236.25 um
-(rounded down to the row grid), which is half the box height. The bounding
-box is therefore 493.452 x 472.500 um. The L covers three quarters of it,
-174,867 um2, of which the five partitions take 108,438 um2. The south arm's
-three slices and two channels take 15 + 3 x 132.786 + 2 x 12 = 437.4 um of
-its 493.5 um.
+follows from the partitions' dies by the rules of section 11.2, with one
+more rule: every partition origin lies on a grid of 0.432 um in x and 2.16
+um in y, the least common multiples of the site and the M3 and M5 pitches
+and of the row and the M4 pitch. Both levels take their tracks from the same
+offsets, so every partition pin then lies on a track of the top.
+
+The northwest row starts ``u_xor`` at 15.120 um, and ``u_slice0`` follows
+after a channel of 11.988 um and ends at 246.834 um, which is half the box
+width. The south arm needs 40 + 184.14 + 12 = 236.14 um, rounded up to the
+2.16 um grid, 237.6 um, which is half the box height. The slice row then
+stands at 41.58 um, which leaves a notch strip of 11.88 um. The bounding box
+is therefore 493.668 x 475.200 um. The L covers three quarters of it,
+175,943 um2, of which the five partitions take 108,438 um2. The south arm's
+three slices and two channels of 11.934 um end at 437.346 um of its 493.668
+um.
+
+The partitions stand at the lower-left corners below, in um.
+
+============== ========== ==========
+Instance       x          y
+============== ========== ==========
+``u_xor``      15.120     237.600
+``u_slice0``   114.048    237.600
+``u_slice1``   15.120     41.580
+``u_slice2``   159.840    41.580
+``u_slice3``   304.560    41.580
+============== ========== ==========
 
 11.4 Inside a slice
 -------------------

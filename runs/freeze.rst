@@ -42,21 +42,25 @@ Level        Core (um)                Utilization    Die (um)             Die ar
 ============ ======================== ============== ==================== ==============
 ece_slice    132.246 x 183.600        52.0%          132.786 x 184.140    24,451
 ece_xor      86.400 x 121.770         45.9%          86.940 x 122.310     10,634
-ece_top      L in a 493.452 x 472.500 box                                 174,867
+ece_top      L in a 493.668 x 475.200 box                                 175,943
 ============ ======================== ============== ==================== ==============
 
-The channels between partitions are 12 um by the floorplan settings, and
-the notch strip under ``u_slice0`` is 11.88 um. The top's floorplan printed
-the same outline:
+The channels between partitions are at most 12 um by the floorplan
+settings, and the notch strip under ``u_slice0`` is 11.88 um. The outline
+at freeze was 493.452 x 472.500 um. The first trial global route of the top
+then found partition pins off the top's tracks, so the partition origins
+were put on a 0.432 x 2.16 um grid (specification, section 11.3), which
+grew the outline to the figures above, with channels of 11.934 and 11.988
+um. The top's floorplan prints:
 
 .. code-block:: text
 
-   Outline: bounding box 493.452 x 472.500 um, notch corner at 246.726 236.250 um
-   Placed u_slice0  ece_slice at  113.940  236.250 R0
-   Placed u_slice1  ece_slice at   15.012   40.230 R0
-   Placed u_slice2  ece_slice at  159.786   40.230 R0
-   Placed u_slice3  ece_slice at  304.560   40.230 R0
-   Placed u_xor     ece_xor   at   15.012  236.250 R0
+   Outline: bounding box 493.668 x 475.200 um, notch corner at 246.834 237.600 um
+   Placed u_slice0  ece_slice at  114.048  237.600 R0
+   Placed u_slice1  ece_slice at   15.120   41.580 R0
+   Placed u_slice2  ece_slice at  159.840   41.580 R0
+   Placed u_slice3  ece_slice at  304.560   41.580 R0
+   Placed u_xor     ece_xor   at   15.120  237.600 R0
 
 The utilization figures count flops at the area of their scan twins, which
 replace them after floorplan. Cells added later by the clock tree, hold and

@@ -40,25 +40,45 @@ set core_margin $::env(TOP_CORE_MARGIN_UM)
 set site_w 0.054
 set row_h  0.270
 
+# Partition origins also keep the partitions' pins on the top's tracks, since
+# both levels take their tracks from the same offsets. The step in x is the
+# least common multiple of the site and the M3 and M5 pitches (54, 36 and 48
+# nm), and in y that of the row and the M4 pitch (270 and 48 nm).
+set origin_x 0.432
+set origin_y 2.160
+
 proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
+  return [expr {round(ceil($value / $step - 1e-9) * $step * 1000) / 1000.0}]
 }
 proc snap_down {value step} {
-  return [expr {floor($value / $step + 1e-9) * $step}]
+  return [expr {round(floor($value / $step + 1e-9) * $step * 1000) / 1000.0}]
 }
+
+# ----------------------------------------------------------------------------
+# Partition origins
+# ----------------------------------------------------------------------------
+# Both rows are laid out from the west strip. Snapping toward the neighbour
+# keeps every channel at or under its setting.
+set xor_x    [snap_up $west_strip $origin_x]
+set slice0_x [snap_down [expr {$xor_x + $xor_w + $channel}] $origin_x]
+set slice1_x [snap_up $west_strip $origin_x]
+set slice2_x [snap_down [expr {$slice1_x + $slice_w + $channel}] $origin_x]
+set slice3_x [snap_down [expr {$slice2_x + $slice_w + $channel}] $origin_x]
 
 # ----------------------------------------------------------------------------
 # Notch corner
 # ----------------------------------------------------------------------------
-# The northwest row (strip, u_xor, channel, u_slice0) and the south row
-# (strip, three slices, two channels, margin) both set the half width.
-set row_nw   [expr {$west_strip + $xor_w + $channel + $slice_w}]
-set row_s    [expr {($west_strip + 3 * $slice_w + 2 * $channel + $east_margin) / 2.0}]
-set half_w   [snap_up [expr {max($row_nw, $row_s)}] $site_w]
+# The northwest row ends at the east edge of u_slice0, and the south row
+# (three slices, two channels, margin) fits in twice the half width.
+set row_s    [expr {($slice3_x + $slice_w + $east_margin) / 2.0}]
+set half_w   [snap_up [expr {max($slice0_x + $slice_w, $row_s)}] $site_w]
 
-# The south arm holds the south strip, the slice row and the notch strip.
-set slice_y  [snap_up $south_strip $row_h]
-set half_h   [snap_down [expr {$slice_y + $slice_h + $notch_strip}] $row_h]
+# The notch line carries the origins of u_xor and u_slice0. The slice row
+# sits under it across the notch strip, and the south strip takes the rest,
+# at least its setting.
+set half_h   [snap_up [expr {$south_strip + $slice_h + $notch_strip}] $origin_y]
+set slice_y  [snap_up [expr {$half_h - $notch_strip - $slice_h}] $row_h]
+set north_y  $half_h
 if {$half_h < [expr {max($slice_h, $xor_h)}]} {
   error "outline: the northwest quadrant is lower than the partitions in it"
 }
@@ -67,21 +87,16 @@ set die_w [expr {2 * $half_w}]
 set die_h [expr {2 * $half_h}]
 
 # ----------------------------------------------------------------------------
-# Partition origins
-# ----------------------------------------------------------------------------
-# Snapping toward the neighbour keeps every channel at or under its setting.
-set slice1_x [snap_up $west_strip $site_w]
-set slice2_x [snap_down [expr {$slice1_x + $slice_w + $channel}] $site_w]
-set slice3_x [snap_down [expr {$slice2_x + $slice_w + $channel}] $site_w]
-set slice0_x [snap_down [expr {$half_w - $slice_w}] $site_w]
-set xor_x    [snap_up [expr {$slice0_x - $channel - $xor_w}] $site_w]
-set north_y  $half_h
-
-# ----------------------------------------------------------------------------
 # Placement rules of the plan
 # ----------------------------------------------------------------------------
-if {$xor_x < $west_strip - 1e-6} {
+if {$xor_x < $west_strip - 1e-6 || $slice1_x < $west_strip - 1e-6} {
   error "outline: the west strip is narrower than $west_strip um"
+}
+if {$slice0_x - $xor_x - $xor_w > $channel + 1e-6} {
+  error "outline: the channel between u_xor and u_slice0 is wider than $channel um"
+}
+if {$slice0_x + $slice_w > $half_w + 1e-6} {
+  error "outline: u_slice0 reaches past the notch corner"
 }
 if {$slice1_x + $slice_w > $half_w} {
   error "outline: u_slice1 reaches past the notch corner"
