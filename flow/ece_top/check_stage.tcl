@@ -79,10 +79,12 @@ foreach line [split $setup_report "\n"] {
 # Scan and clock gating
 # ----------------------------------------------------------------------------
 # Every clock gate's test enable is driven from scan_en. Synthesis connects
-# it directly; later stages may buffer the net.
+# it directly, and later stages buffer the net. From the tree stage on, the
+# scan enable crosses the whole outline as a tree with repeated branches, so
+# up to 16 buffers may stand between a gate and the port.
 proc driving_port {iterm} {
   set net [$iterm getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
