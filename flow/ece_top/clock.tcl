@@ -398,3 +398,220 @@ proc top_partition_balance {} {
       $name [top_arrival $name/clk $corner] $target $count]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean register arrival, and the tree leaves the
+# port registers between 67 ps early and 101 ps late at SS, while sign-off
+# holds them within 5% of the period. Inputs that arrive late miss hold by
+# the same amount, and the hold buffers that repair them cost setup once the
+# west strip is legalized. Each port register's clock is therefore moved:
+# registers that capture an input ahead of the mean, registers that launch
+# an output after it, by top_port_offset_ps. A search radius of 100 um in
+# place of 40 made the late registers later still (up to 184 ps), since the
+# long wires slowed the taps they joined.
+set ::top_port_offset_ps  20
+set ::top_port_window_ps  12
+set ::top_port_delay_cell BUFx4f_ASAP7_75t_L
+set ::top_port_delay_ps   11
+set ::top_port_radius_um  40
+
+# Registers that capture from an input port (in) or launch to an output
+# port (out), found through the combinational cells between. A register
+# that does both counts as out. Every cell with a clock pin ends the walk.
+proc top_port_walk {net direction depth} {
+  if {$depth > 24 || [info exists ::top_port_seen($net)]} {
+    return
+  }
+  set ::top_port_seen($net) 1
+  foreach iterm [$net getITerms] {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {$direction eq "in" && [$iterm isInputSignal]} {
+      if {[$master findMTerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] eq "D" && ![info exists ::top_port_found([$inst getName])]} {
+          set ::top_port_found([$inst getName]) in
+        }
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next isOutputSignal] && [$next getNet] ne "NULL"} {
+          top_port_walk [$next getNet] in [expr {$depth + 1}]
+        }
+      }
+    } elseif {$direction eq "out" && [$iterm isOutputSignal]} {
+      if {[$master findMTerm CLK] ne "NULL"} {
+        set ::top_port_found([$inst getName]) out
+        continue
+      }
+      foreach next [$inst getITerms] {
+        if {[$next isInputSignal] && [$next getNet] ne "NULL" && [[$next getNet] getSigType] eq "SIGNAL"} {
+          top_port_walk [$next getNet] out [expr {$depth + 1}]
+        }
+      }
+    }
+  }
+}
+
+proc top_port_registers {} {
+  array unset ::top_port_found
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^(ing|cpl|ld|fl)_} [$bterm getName]]} {
+      continue
+    }
+    array unset ::top_port_seen
+    top_port_walk [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}] 0
+  }
+  return [array get ::top_port_found]
+}
+
+# The pin through which a port register takes its clock: its gate copy's
+# clock pin where a gate drives it, else its own
+proc top_port_sink {inst} {
+  set clock  [$inst findITerm CLK]
+  set driver ""
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver findITerm CLK]
+  }
+  return $clock
+}
+
+proc top_pin_name {iterm} {
+  return "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+# Buffers of the register tree, with their output arrival (ps) and place
+# (dbu). The partition feeds are left out, since their lines are balanced
+# on their own, and so are the port delay cells.
+proc top_tree_taps {corner} {
+  set block [ord::get_db_block]
+  set taps  {}
+  set nets  [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+          [regexp {^(clkfeed_|clkdelay_u_|clkport_)} [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [$output getAvgXY] found x y
+      lappend taps [list [top_arrival [top_pin_name $output] $corner] $x $y [$output getNet]]
+      lappend nets [$output getNet]
+    }
+  }
+  return $taps
+}
+
+# A late sink moves to the nearest tree buffer that is early enough, within
+# top_port_radius_um, and an early one gets delay cells ahead of it. Both
+# are measured again in the next round. The count of cells is rounded down,
+# since their delay grows with the wire.
+proc top_port_skew {rounds} {
+  set corner    [lindex $::env(CORNERS) 0]
+  set block     [ord::get_db_block]
+  set registers [top_port_registers]
+
+  set sinks   [dict create]
+  set members [dict create]
+  set targets [dict create]
+  dict for {name kind} $registers {
+    set inst [$block findInst $name]
+    set sink [top_port_sink $inst]
+    set key  [top_pin_name $sink]
+    dict set sinks $key $sink
+    dict lappend members $key [top_pin_name [$inst findITerm CLK]]
+    if {$kind eq "out" || ![dict exists $targets $key]} {
+      dict set targets $key [expr {$kind eq "out" ? $::top_port_offset_ps : -$::top_port_offset_ps}]
+    }
+  }
+
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set mean   [mean_clock_arrival clk $corner]
+    set taps   [top_tree_taps $corner]
+    set radius [expr {$::top_port_radius_um * [$block getDbUnitsPerMicron]}]
+    set up     0
+    set down   0
+    dict for {key sink} $sinks {
+      set sum 0.0
+      foreach pin [dict get $members $key] {
+        set sum [expr {$sum + [top_arrival $pin $corner]}]
+      }
+      set offset [expr {$sum / [llength [dict get $members $key]] - $mean}]
+      set target [dict get $targets $key]
+      set net    [$sink getNet]
+      if {$offset > $target + $::top_port_window_ps} {
+        set wanted [expr {[top_arrival $key $corner] - ($offset - $target)}]
+        lassign [$sink getAvgXY] found x y
+        set best     ""
+        set distance ""
+        foreach tap $taps {
+          lassign $tap arrival tap_x tap_y tap_net
+          set d [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+          if {$tap_net eq $net || $d > $radius || $arrival > $wanted || $arrival < $wanted - 2 * $::top_port_window_ps} {
+            continue
+          }
+          if {$distance eq "" || $d < $distance} {
+            set distance $d
+            set best     $tap_net
+          }
+        }
+        if {$best eq ""} {
+          continue
+        }
+        $sink disconnect
+        $sink connect $best
+        incr up
+      } elseif {$offset < $target - $::top_port_window_ps} {
+        lassign [$sink getAvgXY] found x y
+        $sink disconnect
+        set count [expr {max(1, int(($target - $offset) / $::top_port_delay_ps))}]
+        for {set index 0} {$index < $count} {incr index} {
+          set buffer [top_clock_buffer clkport_[incr ::top_port_delays] $::top_port_delay_cell $x $y]
+          set next   [top_clock_net clkport_net$::top_port_delays]
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $next
+          set net $next
+        }
+        $sink connect $net
+        incr down
+      }
+    }
+    utl::info FLW 969 "Port registers, round $round: [dict size $sinks] clock sinks, $up moved to earlier taps, $down delayed."
+    if {$up + $down == 0} {
+      break
+    }
+  }
+
+  # Spread at each corner, for the log
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    set mean  [mean_clock_arrival clk $corner]
+    set least ""
+    set most  ""
+    dict for {key pins} $members {
+      foreach pin $pins {
+        set offset [expr {[top_arrival $pin $corner] - $mean}]
+        set least  [expr {$least eq "" ? $offset : min($least, $offset)}]
+        set most   [expr {$most eq "" ? $offset : max($most, $offset)}]
+      }
+    }
+    utl::info FLW 970 [format "Port registers at %s: %d, from %.1f to %.1f ps about the mean %.1f ps." \
+      $corner [dict size $registers] $least $most $mean]
+  }
+}
+set ::top_port_delays 0

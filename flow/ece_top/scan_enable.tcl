@@ -83,5 +83,5 @@ proc top_enable_tree {net_name leaf_fanout leaf_cell branch_fanout branch_cell} 
   set leaves   [top_enable_level $net $leaf_fanout [$db findMaster $leaf_cell] ${net_name}_leaf]
   set branches [top_enable_level $net $branch_fanout [$db findMaster $branch_cell] ${net_name}_branch]
   $net setDoNotTouch $touch
-  utl::info FLW 913 "Scan enable tree: $leaves leaf and $branches branch buffers."
+  utl::info FLW 917 "Scan enable tree: $leaves leaf and $branches branch buffers."
 }

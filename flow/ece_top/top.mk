@@ -8,7 +8,7 @@
 # ECE_SLICE_VIEWS and ECE_XOR_VIEWS (flow/ece_top/config.mk).
 
 # The clock structure files feed the tree stage only.
-TOP_CLOCK     := flow/ece_top/clock.tcl flow/ece_top/pre_cts.tcl flow/scripts/top_post_cts.tcl
+TOP_CLOCK     := flow/ece_top/clock.tcl flow/ece_top/pre_cts.tcl flow/ece_top/scan_enable.tcl flow/scripts/top_post_cts.tcl
 TOP_CONFIG    := flow/ece_top/config.mk $(filter-out $(TOP_CLOCK),$(sort $(wildcard flow/ece_top/*.tcl))) \
                  constraints/ece_top_bist.sdc constraints/ece_top_scan_shift.sdc
 TOP_VIEWS      = $(call setting,ece_top,ADDITIONAL_LEFS) $(call setting,ece_top,PARTITION_SLOW_LIBS) \

@@ -17,13 +17,23 @@ read_sdc $::env(BLOCK_SDC)
 top_partition_balance
 detailed_placement
 read_sdc $::env(BLOCK_SDC)
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+top_port_skew 5
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Scan enable tree
 # ----------------------------------------------------------------------------
 source flow/scripts/scan_insert.tcl
+source $::env(TOP_FLOW_DIR)/scan_enable.tcl
 scan_buffer_enable
+top_enable_tree scan_enable 32 BUFx4f_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R
+detailed_placement
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
@@ -47,9 +57,18 @@ repair_timing_helper -setup -max_iterations 300
 # scan_en free, as in the partitions.
 # The resizer stops at a buffer count of 20% of the cells. The top has
 # few cells of its own beside its shift paths, so it may use 40%.
+# Input ports need 30 to 60 ps at FF, because the tree's 5% derate counts
+# on both the mean and the capturing register. With BUFx2 alone that took
+# 17,092 buffers, 9,037 of them in the west strip, whose legalization then
+# stretched the input paths by up to 74 um. The delay cells, which the
+# platform bars with every *xp* cell, give 34 ps a cell at FF against
+# 13 ps, so they are freed for this repair.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
 repair_timing_helper -hold -max_buffer_percent 40
 set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
 
 # The west strip is 15 um wide and fills with the ingress registers, their
 # gate copies and hold buffers, so cells may move further along it than
