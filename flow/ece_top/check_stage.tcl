@@ -94,7 +94,7 @@ proc driving_port {iterm} {
         set driver $candidate
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB[0-9]xp)} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -236,7 +236,7 @@ if {$stage ne "synth"} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend pins $iterm
-        } elseif {[string match BUF* $master]} {
+        } elseif {[regexp {^(BUF|HB[0-9]xp)} $master]} {
           lappend nets [[$inst findITerm Y] getNet]
         } elseif {[string match AND2* $master] && [scan_enabled $inst $iterm]} {
           lappend nets [[$inst findITerm Y] getNet]
