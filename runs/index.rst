@@ -38,6 +38,11 @@ ece_top     frozen RTL, placement        +19.5     0        -7.8       n/a      
 ece_top     frozen RTL, clock tree       -207.5    -48,968  not read   n/a      n/a   not recorded ``ece_top/cts.rst``
 ece_top     capture fix, clock tree      not read  n/a      -150.6     n/a      n/a   not recorded ``ece_top/cts.rst``
 ece_top     gate copies, partition feeds -149.0    -7,336   -64.9      n/a      n/a   not recorded ``ece_top/cts.rst``
+ece_top     grid, port clocks, tree      -87.3     -6,447   -60.7      n/a      n/a   not recorded ``ece_top/cts.rst``
+ece_top     that tree, global route      not read  n/a      not read   failed   n/a   not recorded ``ece_top/cts.rst``
+ece_top     channel rows cut, placement  -224.9    -3,986   -4.6       n/a      n/a   5,653        ``ece_top/cts.rst``
+ece_top     channel and north rows cut,  -161.5    -384     -6.3       n/a      n/a   5,523        ``ece_top/cts.rst``
+            placement
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

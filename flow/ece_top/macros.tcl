@@ -100,3 +100,79 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $step
   }
 }
+
+# ----------------------------------------------------------------------------
+# Channels between partitions
+# ----------------------------------------------------------------------------
+# A cell in the channel between two partitions that stand side by side
+# reaches the rest of the top only along that channel, since the top has no
+# horizontal layer over a partition. Global placement filled these channels
+# with sequencer and repair cells, whose nets to the west strip then crossed
+# u_xor and u_slice0 and overflowed global routing (runs/ece_top/cts.rst).
+# Those channels lose their rows and carry wires only. No partition pin
+# faces them.
+proc cut_rows {block x1 y1 x2 y2} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y1 || [$box yMax] > $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site   [$row getSite]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set step   [$row getSpacing]
+    set x      [$box xMin]
+    set y      [$box yMin]
+    set right  [expr {$x + (($x2 - $x + $step - 1) / $step) * $step}]
+    set after  [expr {([$box xMax] - $right) / $step}]
+    set before [expr {($x1 - $x) / $step}]
+    odb::dbRow_destroy $row
+    if {$before > 0} {
+      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $before $step
+    }
+    if {$after > 0} {
+      odb::dbRow_create $block ${name}_east $site $right $y $orient HORIZONTAL $after $step
+    }
+  }
+}
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partitions $inst
+  }
+}
+set channel_dbu [expr {round(($channel + 0.5) * $dbu)}]
+foreach west $partitions {
+  foreach east $partitions {
+    set a [$west getBBox]
+    set b [$east getBBox]
+    set gap [expr {[$b xMin] - [$a xMax]}]
+    set y1  [expr {max([$a yMin], [$b yMin])}]
+    set y2  [expr {min([$a yMax], [$b yMax])}]
+    if {$gap <= 0 || $gap > $channel_dbu || $y2 <= $y1} {
+      continue
+    }
+    cut_rows $block [$a xMax] $y1 [$b xMin] $y2
+    puts [format "Channel %s-%s: rows cut over %.3f x %.3f um" [$west getName] [$east getName] \
+      [expr {double($gap) / $dbu}] [expr {double($y2 - $y1) / $dbu}]]
+  }
+}
+
+# The northwest row leaves open area north of u_xor and u_slice0, which
+# reaches the rest of the top only over those partitions. With the channels
+# cut, placement moved the load port's queue there, 190 um from its pins,
+# and the placed setup fell from +19.9 to -224.9 ps. That area loses its
+# rows too, so the top's logic stays in the west, south and notch strips.
+set north_edge ""
+set north_west ""
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $keep_y} {
+    set north_edge [expr {$north_edge eq "" ? [$box yMax] : min($north_edge, [$box yMax])}]
+    set north_west [expr {$north_west eq "" ? [$box xMin] : min($north_west, [$box xMin])}]
+  }
+}
+cut_rows $block $north_west $north_edge $keep_x [[$block getDieArea] yMax]
+puts [format "North of the northwest row: rows cut from %.3f um east and %.3f um north" \
+  [expr {double($north_west) / $dbu}] [expr {double($north_edge) / $dbu}]]

@@ -250,3 +250,125 @@ found off-track access for all the other pins but these four. The fix
 belongs to the partition placement (``flow/ece_top/macros.tcl``): each
 origin on a multiple that puts the partitions' M3 and M5 pins on the top's
 tracks (36 nm and 48 nm pitches) and their M4 pins on the horizontal ones.
+
+Track grid, port registers and delay cells
+------------------------------------------
+
+Three changes went into the next build. The partition origins were put on
+a 0.432 x 2.16 um grid, so that every partition pin lies on a top track
+(specification, section 11.3). The scan enable got a clustered two-level
+tree ahead of the slew repair (``flow/ece_top/scan_enable.tcl``), and the
+stage check now follows up to 16 buffers. Last, the tree hook moves each
+port register's clock toward the mean, inputs 20 ps ahead of it and
+outputs 20 ps after it, by delay cells or by a nearer, earlier tap within
+40 um, and the hold repair may use the HB delay cells, which give 34 ps a
+cell at FF against 13 ps for ``BUFx2``. The hook printed:
+
+.. code-block:: text
+
+   [INFO FLW-0967] Registers' root delayed by 2 cells.
+   [INFO FLW-0968] Partition u_slice0 clock 454.3 ps, target 445.1 ps, 7 delay cells.
+   [INFO FLW-0968] Partition u_slice1 clock 432.8 ps, target 445.1 ps, 8 delay cells.
+   [INFO FLW-0968] Partition u_slice2 clock 443.9 ps, target 445.1 ps, 12 delay cells.
+   [INFO FLW-0968] Partition u_slice3 clock 438.3 ps, target 445.1 ps, 12 delay cells.
+   [INFO FLW-0968] Partition u_xor clock 439.6 ps, target 434.4 ps, 1 delay cells.
+   [INFO FLW-0970] Port registers at slow: 1946, from -41.9 to 128.6 ps about the mean 728.9 ps.
+   [INFO FLW-0970] Port registers at fast: 1946, from -30.6 to 96.2 ps about the mean 481.3 ps.
+   [INFO FLW-0917] Scan enable tree: 258 leaf and 22 branch buffers.
+
+The table compares the stage with the one before.
+
+============================== ======================== ========================
+Figure                         Before                   After
+============================== ======================== ========================
+port registers, SS             -67 to +101 ps           -41.9 to +128.6 ps
+setup after repair, SS         -149.0 ps, 940 endpoints -87.3 ps, 650 endpoints
+hold after repair, FF          -64.9 ps                 -60.7 ps (TNS -10.6 ns)
+hold buffers                   17,092 ``BUFx2``         8,755 ``HB4xp67``, 2 ``BUFx2``
+cells of the top               62,538                   55,400
+last legalization              214,470 um moved, +17%   32,579 um moved, +3%
+                               HPWL                     HPWL
+scan enable depth              up to 44 buffers         up to 10 (placed trial)
+============================== ======================== ========================
+
+The early port registers now meet the window, and the load request
+register no longer sits 63 ps early. The late ones do not: ingress
+registers at the north end of the west strip stay up to 128.6 ps after
+the mean at SS, because the taps near them are late too. A search radius
+of 100 um, tried on the previous tree database, joined them to far taps
+whose long wires made them later still (up to 184 ps). The worst hold
+endpoints are the same registers' inputs (``u_ingress.spare_old[46]``),
+and the hold repair stops where more delay would break their setup. A
+line of its own from the clock pin to the west strip, balanced like the
+partition feeds, is the next fix. The setup endpoints left are the
+sequencer's beat counters and the flush capture registers.
+
+Trial global route: channels
+----------------------------
+
+A global route of that stage's database, run on a scratch copy with the
+grid stage's settings, passed pin access with every partition pin reached
+(``#macroNoAp = 0``), so the track grid cured DRT-0073. It did not converge:
+the router was still at its extra iterations after 12 of 30, at about two
+minutes each, and was stopped. The picture shows the report of its tenth
+iteration (10,000 cells of each direction, the report's cap), red for
+horizontal and blue for vertical overflow, over the partitions.
+
+.. image:: grt_trial_congestion.png
+   :width: 60%
+
+Nearly all overflow lies over partitions, where the top has M7 alone and
+no horizontal layer. Traced nets explain the red areas: two-pin nets from
+placement buffers in the channel between ``u_xor`` and ``u_slice0``
+(x = 105 to 120 um) to ingress cells in the west strip (x = 3 to 23 um), for
+example ``net17277`` from ``place17278`` at (111, 257) to ``_30985_`` at
+(10, 258). The sequencer and its repair buffers had been placed in that
+channel, so their nets to the west strip crossed ``u_xor``. The blue areas
+gather round the channel between ``u_slice1`` and ``u_slice2``, where
+placement buffers (``place18099`` at (155, 177), ``wire21249`` at (150, 102))
+drive nets that leave the channel.
+
+The channels between partitions that stand side by side now lose their
+rows in the floorplan (``flow/ece_top/macros.tcl``), so that they carry
+wires only, and the top's logic goes to the strips and to the open area
+north of ``u_xor``:
+
+.. code-block:: text
+
+   Channel u_slice1-u_slice2: rows cut over 11.934 x 184.140 um
+   Channel u_slice2-u_slice3: rows cut over 11.934 x 184.140 um
+   Channel u_xor-u_slice0: rows cut over 11.988 x 122.310 um
+
+The placement with the channel rows cut fell from +19.9 to -224.9 ps
+(TNS -3,986 ps), because the placer moved the load port's queue into the
+open area north of ``u_slice0``, 190 um from its pins, and the queue's
+paths crossed the die twice (``_34177_`` at (110, 394), ``_37507_`` at
+(246, 429)). A global route of that placement (scratch copy, stopped after 9
+of 30 extra iterations) still overflowed, over ``u_slice2`` in particular,
+where the flush data rises from the arbiter in the south strip to the port
+registers under the notch (``wire22234`` at (217, 39) to ``_29800_`` at
+(217, 228)). The area north of the northwest row now loses its rows too:
+
+.. code-block:: text
+
+   North of the northwest row: rows cut from 15.120 um east and 359.910 um north
+
+The table gives the placed top's figures with each cut, from the stage's
+timing report (ideal clock, placement parasitics).
+
+=============================== ============ ============ ===========
+Figure                          No cut       Channels     Channels and
+                                                          north area
+=============================== ============ ============ ===========
+setup WNS, SS                   +19.9 ps     -224.9 ps    -161.5 ps
+setup TNS, SS                   0            -3,986 ps    -384 ps
+hold WNS, FF                    -5.0 ps      -4.6 ps      -6.3 ps
+cell area                       5,158 um2    5,653 um2    5,523 um2
+=============================== ============ ============ ===========
+
+The worst path of the last placement runs from ``cpl_ready`` through the
+completion queue's pop logic to ``u_completion.valid_q``, with 112
+endpoints failing. Its global route was started as a scratch run when this
+record was written, and the clock tree stage has not been run on it. Not
+reached: the tree on these placements, routing, GDS, the top's sign-off
+run and flat timing.
