@@ -228,7 +228,7 @@ $(1)-views: $(1)-final
 	     openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_views.tcl \
 	       > $(BUILD)/$(1)/views/views_$$$$corner.log 2>&1; \
 	   done && \
-	   test -s $(BUILD)/$(1)/views/$(1).lef -a -s $(BUILD)/$(1)/views/$(1)_slow.lib -a -s $(BUILD)/$(1)/views/$(1)_fast.lib -a -s $(BUILD)/$(1)/views/$(1)_typical.lib' \
+	   test -s $(BUILD)/$(1)/views/$(1).lef -a -s $(BUILD)/$(1)/views/$(1)_route.lef -a -s $(BUILD)/$(1)/views/$(1)_slow.lib -a -s $(BUILD)/$(1)/views/$(1)_fast.lib -a -s $(BUILD)/$(1)/views/$(1)_typical.lib' \
 	  $(BUILD)/$(1)/final/stamp $$(call setting,$(1),SDC_FILE) flow/$(1)/config.mk $(VIEWS_SCRIPTS)
 
 # The same views from the placed block, with no parasitics and an ideal
@@ -245,7 +245,7 @@ $(1)-place-views: $(1)-place
 	     openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/write_views.tcl \
 	       > $(BUILD)/$(1)/place_views/views_$$$$corner.log 2>&1; \
 	   done && \
-	   test -s $(BUILD)/$(1)/place_views/$(1).lef -a -s $(BUILD)/$(1)/place_views/$(1)_slow.lib -a -s $(BUILD)/$(1)/place_views/$(1)_fast.lib -a -s $(BUILD)/$(1)/place_views/$(1)_typical.lib' \
+	   test -s $(BUILD)/$(1)/place_views/$(1).lef -a -s $(BUILD)/$(1)/place_views/$(1)_route.lef -a -s $(BUILD)/$(1)/place_views/$(1)_slow.lib -a -s $(BUILD)/$(1)/place_views/$(1)_fast.lib -a -s $(BUILD)/$(1)/place_views/$(1)_typical.lib' \
 	  $(BUILD)/$(1)/place/stamp $$(call setting,$(1),SDC_FILE) flow/$(1)/config.mk $(VIEWS_SCRIPTS)
 
 endef

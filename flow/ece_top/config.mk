@@ -26,7 +26,7 @@ MACRO_LIBS           = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM
 PARTITION_SLOW_LIBS  = $(ECE_SLICE_VIEWS)/ece_slice_slow.lib $(ECE_XOR_VIEWS)/ece_xor_slow.lib
 PARTITION_FAST_LIBS  = $(ECE_SLICE_VIEWS)/ece_slice_fast.lib $(ECE_XOR_VIEWS)/ece_xor_fast.lib
 
-export ADDITIONAL_LEFS = $(ECE_SLICE_VIEWS)/ece_slice.lef $(ECE_XOR_VIEWS)/ece_xor.lef
+export ADDITIONAL_LEFS = $(ECE_SLICE_VIEWS)/ece_slice_route.lef $(ECE_XOR_VIEWS)/ece_xor_route.lef
 export ADDITIONAL_LIBS = $(PARTITION_SLOW_LIBS)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_SLOW_LIBS) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS) $(MACRO_LIBS)

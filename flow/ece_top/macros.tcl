@@ -59,6 +59,12 @@ foreach inst [$block getInsts] {
   lassign [dict get $::outline $name] x y
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
+
+  # The partitions' route copies of their abstracts leave out the M6
+  # obstruction (flow/scripts/write_views.tcl), so it is set here.
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block [[$db getTech] findLayer M6] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   puts [format "Placed %-9s %-9s at %8.3f %8.3f %s" $name $master $x $y $orient]
 }
 

@@ -39,4 +39,22 @@ write_timing_model -scene $view_corner -library_name ${design}_$view_corner $::e
 
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$design.lef
+
+  # The top's global router takes an obstruction on the block's top layer
+  # as blocking the layer above as well, so with this abstract it routes
+  # nothing over a partition on M7. The top's own flow therefore reads a
+  # copy without the top layer's obstruction, and blocks that layer over
+  # each partition itself. The abstract above is the hand-off view.
+  set top_layer $::env(MAX_ROUTING_LAYER)
+  set channel   [open $::env(VIEWS_DIR)/$design.lef]
+  set text      [read $channel]
+  close $channel
+  set obstruction [string first "  OBS" $text]
+  set tail        [string range $text $obstruction end]
+  if {$obstruction < 0 || ![regsub "\n    LAYER $top_layer ;\n(     RECT\[^\n\]*\n)+" $tail "\n" tail]} {
+    error "write_views: no $top_layer obstruction in the abstract of $design"
+  }
+  set channel [open $::env(VIEWS_DIR)/${design}_route.lef w]
+  puts -nonewline $channel "[string range $text 0 [expr {$obstruction - 1}]]$tail"
+  close $channel
 }

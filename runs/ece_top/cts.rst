@@ -372,3 +372,31 @@ endpoints failing. Its global route was started as a scratch run when this
 record was written, and the clock tree stage has not been run on it. Not
 reached: the tree on these placements, routing, GDS, the top's sign-off
 run and flat timing.
+
+Global routing over the partitions
+----------------------------------
+
+A global route of the last placement (scratch copy, stopped after 14 of
+30 extra iterations) overflowed over the partitions as before. To find out
+why the router avoided M7 there, one net was routed in a test block of
+200 x 300 um from a buffer at (100, 10) to one at (100, 260), across one
+``ece_slice`` at (30.24, 40). The guides by layer were:
+
+=============================================== =========================
+Partition abstract                              Guides
+=============================================== =========================
+as written (obstructions M1 to M6)              M1 to M3 only, round the
+                                                partition's east edge
+M6 obstruction removed                          up to M7, straight over
+M6 obstruction removed, M6 blocked by the top   up to M7, straight over
+M6 obstruction over the lower half only         M1 to M3 only, round it
+=============================================== =========================
+
+The global router thus treats a block's obstruction on M6 as blocking M7
+over the same area, and the top could route nothing over a partition.
+Deleting the obstruction from the master in the database did not change
+that. Each partition's views stage now also writes a route copy of its
+abstract without the M6 obstruction (``ece_slice_route.lef``), which the
+top's flow reads, and the top's floorplan blocks M6 over each partition
+with an obstruction of its own. The abstract with every layer stays the
+hand-off view and sign-off's.

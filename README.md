@@ -30,13 +30,15 @@ The top is placed on the partitions' final views. Its clock is built from
 copies of its clock gates beside their registers, one tree for registers
 and copies, and a repeated line from the clock pin to each partition,
 padded so that every partition's registers meet the top's within 10 ps at
-SS (doc/specification.rst, section 2.5). That took the gating checks off
-the worst list. The tree stage still stops: after repair, setup is
--149.0 ps on port paths into the load request register and hold -64.9 ps,
-and the stage's check finds 534 clock gates whose scan enable passes more
-than eight buffers in one chain. A trial global route of that database
-stopped on four partition pins without access, because the partitions are
-placed with their M5 pins off the top's track grid (runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
+SS (doc/specification.rst, section 2.5). The port registers' clocks are
+then moved toward the mean, and hold repair uses delay cells. The last
+tree stage ended at -87.3 ps setup and -60.7 ps hold, with ingress
+registers up to 128.6 ps after the mean. Global routing of the top has not
+converged: the partitions' pins are now on the top's tracks, but the
+global router took the partitions' M6 obstruction as blocking M7 over them
+as well, so the top could route nothing over a partition. The top now reads
+route copies of the abstracts without that obstruction and blocks M6 itself
+(runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
 so flat timing has not run. The gate-level BIST count (5,126 cycles, all
 33 macros pass) and the four-state run passed on the top's synthesized
 netlist with both partitions' final netlists.
@@ -48,12 +50,12 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top +19.5 ps placed, -149.0 ps setup and -64.9 ps hold after the tree | sign-off runs of the frozen builds |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -87.3 ps setup and -60.7 ps hold after the tree | sign-off runs of the frozen builds; top tree stage (runs/ece_top/cts.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
 | Utilization at RTL freeze | slice 52%, XOR partition 46% | 52.0% and 45.9% at floorplan | runs/freeze.rst |
-| Channels between partitions | at most 12 um | 12.0 um, notch strip 11.88 um | top floorplan |
+| Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
 | SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 1.7% (placement before freeze) | final databases |
 | Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top not run | sign-off ir |
 | Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1873/1874/1873/1874 | final databases, top placement |
