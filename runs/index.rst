@@ -43,6 +43,9 @@ ece_top     that tree, global route      not read  n/a      not read   failed   
 ece_top     channel rows cut, placement  -224.9    -3,986   -4.6       n/a      n/a   5,653        ``ece_top/cts.rst``
 ece_top     channel and north rows cut,  -161.5    -384     -6.3       n/a      n/a   5,523        ``ece_top/cts.rst``
             placement
+ece_top     route copies, global route   not read  n/a      not read   14,304   n/a   5,523        ``ece_top/cts.rst``
+ece_top     northwest channel cut,       not read  n/a      not read   n/a      n/a   not recorded ``ece_top/cts.rst``
+            placement failed
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

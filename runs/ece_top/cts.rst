@@ -400,3 +400,36 @@ abstract without the M6 obstruction (``ece_slice_route.lef``), which the
 top's flow reads, and the top's floorplan blocks M6 over each partition
 with an obstruction of its own. The abstract with every layer stays the
 hand-off view and sign-off's.
+
+With the route copies, a global route of the placement (scratch copy,
+stopped after 21 of 30 extra iterations) used M7 over the partitions: the
+vertical overflow fell from over 10,000 cells to 329 by the twentieth
+iteration. The horizontal overflow stayed (the report's cap of 10,000
+cells, 14,304 overflow in all). The picture is of that report.
+
+.. image:: grt_m7_congestion.png
+   :width: 60%
+
+The traced nets run along the channel under the northwest row: the delta
+bus from ``u_xor`` to ``u_slice0`` (``delta_bus[913]`` from (42, 238) to
+(195, 238)) and buffer nets between cells placed in that channel and the
+west strip (``net17500`` from (34, 231) to (166, 228)). The channel is
+11.88 um high and its cells took its lower layers.
+
+A placement with that channel's rows cut west of the notch corner, so that
+the bus stages would move to the south strip as the plan has them, failed
+in legalization:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 22 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+The 22 cells are repair buffers that placement's timing repair set on long
+nets over ``u_slice2`` (``place22719`` at (227.2, 217.9)), more than the
+legalizer's 100 rows from any row once the channel had none. That change
+was taken back, so the committed flow places as before. The next run needs
+those buffers moved to rows before legalization (or a wider displacement),
+and the top's global routing may keep more of its M4 to M7 tracks than the
+platform's 75%, since those layers carry through routes over areas with
+few pins. Neither was run to global route in this record.

@@ -37,8 +37,9 @@ registers up to 128.6 ps after the mean. Global routing of the top has not
 converged: the partitions' pins are now on the top's tracks, but the
 global router took the partitions' M6 obstruction as blocking M7 over them
 as well, so the top could route nothing over a partition. The top now reads
-route copies of the abstracts without that obstruction and blocks M6 itself
-(runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
+route copies of the abstracts without that obstruction and blocks M6 itself,
+which took the vertical overflow away. The horizontal overflow stays, in
+the 11.88 um channel under the northwest row (runs/ece_top/cts.rst). The top has no routing, GDS or sign-off run yet,
 so flat timing has not run. The gate-level BIST count (5,126 cycles, all
 33 macros pass) and the four-state run passed on the top's synthesized
 netlist with both partitions' final netlists.
