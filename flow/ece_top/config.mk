@@ -58,6 +58,7 @@ export MACRO_ROWS_HALO_Y   = 2
 # Over a partition only M7 is free; M8 and M9 carry the supply.
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
+export FASTROUTE_TCL       = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -75,6 +76,10 @@ export SCAN_LOCKUP_LATCH             = DLLx1_ASAP7_75t_R
 # The port registers are held beside their pins through global placement.
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/pre_global_place.tcl
 export PLACE_DENSITY        = 0.55
+
+# Rows stand only in the strips, so cells that repair sets over a partition
+# or in a channel are brought to the nearest row before each legalization.
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/rows.tcl
 
 # Over the partitions the top has only M7, so the placer's congestion
 # estimate reads every bus that crosses them as overflow. Routability mode

@@ -182,3 +182,38 @@ foreach inst $partitions {
 cut_rows $block $north_west $north_edge $keep_x [[$block getDieArea] yMax]
 puts [format "North of the northwest row: rows cut from %.3f um east and %.3f um north" \
   [expr {double($north_west) / $dbu}] [expr {double($north_edge) / $dbu}]]
+
+# The channel between the northwest row and the south row, west of the
+# notch corner, carries the delta bus from u_xor to u_slice0 and the nets
+# between the west strip and the notch strip. Global placement filled it
+# with delta stages, flush queue entries and register bits, and global
+# routing overflowed along it by 14,304 (runs/ece_top/cts.rst). With its
+# rows cut, the repair buffers of the long nets over the partitions had no
+# row within reach and piled up at the notch corner, where 204 of them
+# found no site (DPL-0036). Under a full soft blockage, placement kept the
+# channel empty, but the load port's nets between the notch strip and the
+# west strip then ran through the south strip, and the tree stage ended at
+# -501.6 ps setup. The channel therefore keeps its rows under a soft
+# blockage of top_channel_density: global placement fills it only that far,
+# with repeaters and the logic that sits between the strips, and the
+# legalizer, which ignores soft blockages, may still put repeaters there.
+set top_channel_density 20
+set north_bottom ""
+set south_top    ""
+foreach inst $partitions {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $keep_y} {
+    set north_bottom [expr {$north_bottom eq "" ? [$box yMin] : min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {$south_top eq "" ? [$box yMax] : max($south_top, [$box yMax])}]
+  }
+}
+if {$north_bottom - $south_top > $channel_dbu} {
+  utl::error FLW 926 "The channel under the northwest row is wider than $channel um."
+}
+set blockage [odb::dbBlockage_create $block $north_west $south_top $keep_x $north_bottom]
+$blockage setSoft
+$blockage setMaxDensity $top_channel_density
+puts [format "Channel under the northwest row: soft blockage of %d%% over %.3f x %.3f um" \
+  $top_channel_density [expr {double($keep_x - $north_west) / $dbu}] \
+  [expr {double($north_bottom - $south_top) / $dbu}]]

@@ -8,3 +8,4 @@ source $::env(TOP_FLOW_DIR)/scan.tcl
 top_scan_unstitch
 
 source $::env(TOP_FLOW_DIR)/port_registers.tcl
+source $::env(TOP_FLOW_DIR)/bus_stages.tcl

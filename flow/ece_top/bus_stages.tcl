@@ -1,0 +1,121 @@
+# ============================================================================
+# bus_stages.tcl
+# Delta bus stages held in the south strip before global placement
+# ============================================================================
+#
+# Sourced before global placement, after port_registers.tcl. The plan puts
+# the top's bus pipeline in the south strip, with each slice's delta stage
+# under that slice's port edge (specification, section 11). Left to
+# wirelength alone, placement put the stages in the west strip beside the
+# XOR partition's pins, so that each delta bus ran down the 15 um strip
+# twice and global routing overflowed there (runs/ece_top/cts.rst). Each
+# stage register is therefore set down in the south strip, in lanes under
+# its slice's pin of the same bit, and held there while global placement
+# runs; post_global_place.tcl releases it with the port registers.
+
+# Stage register pattern, slice instance whose delta pin sets the place (or
+# "" for the first stage of the far bus), and the x range (um) of a stage
+# without a slice pin.
+set ::bus_stages {
+  u_delta1_stage.q*   u_slice1 {}
+  u_delta2_stage.q*   u_slice2 {}
+  u_delta3_stage_b.q* u_slice3 {}
+  u_delta3_stage_a.q* ""       {120 200}
+}
+
+proc bus_stage_pin_x {block inst bit} {
+  set iterm [$inst findITerm "delta\[$bit\]"]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 971 "[$inst getName] has no pin delta\[$bit\]."
+  }
+  lassign [$iterm getAvgXY] found x y
+  return $x
+}
+
+proc bus_stages_place {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set site  [expr {round(0.054 * $dbu)}]
+  set held  0
+
+  # The south row of partitions and the top lane of the strip under it
+  set slice_bottom ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set y [[$inst getBBox] yMin]
+      if {$slice_bottom eq "" || $y < $slice_bottom} {
+        set slice_bottom $y
+      }
+    }
+  }
+  set top_lane ""
+  set row_h    ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $slice_bottom && ($top_lane eq "" || [$box yMin] > $top_lane)} {
+      set top_lane [$box yMin]
+      set row_h    [expr {[$box yMax] - [$box yMin]}]
+    }
+  }
+  if {$top_lane eq ""} {
+    utl::error FLW 972 "No row under the south row of partitions."
+  }
+
+  foreach {pattern slice span} $::bus_stages {
+    set wanted {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match $pattern $name] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {![regexp {\[(\d+)\\?\][^\[]*$} $name -> bit]} {
+        utl::error FLW 973 "Bus stage register $name has no bit index."
+      }
+      lappend wanted [list $inst $bit]
+    }
+    if {[llength $wanted] == 0} {
+      utl::error FLW 974 "No bus stage register matches $pattern."
+    }
+    set count [llength $wanted]
+    set placed {}
+    foreach entry $wanted {
+      lassign $entry inst bit
+      if {$slice ne ""} {
+        set x [bus_stage_pin_x $block [$block findInst $slice] $bit]
+      } else {
+        lassign $span x1 x2
+        set x [expr {round(($x1 + ($x2 - $x1) * ($bit + 0.5) / $count) * $dbu)}]
+      }
+      lappend placed [list $inst $x]
+    }
+
+    # Lanes fill from the strip's top row downward, each register in the
+    # first lane whose last register ends before its place.
+    set lanes {}
+    foreach entry [lsort -integer -index 1 $placed] {
+      lassign $entry inst along
+      set width  [[$inst getMaster] getWidth]
+      set target [expr {(int($along - $width / 2) / $site) * $site}]
+      set chosen -1
+      for {set k 0} {$k < [llength $lanes]} {incr k} {
+        if {[lindex $lanes $k] <= $target} {
+          set chosen $k
+          break
+        }
+      }
+      if {$chosen < 0} {
+        lappend lanes 0
+        set chosen [expr {[llength $lanes] - 1}]
+      }
+      set x [expr {max($target, [lindex $lanes $chosen])}]
+      lset lanes $chosen [expr {$x + $width}]
+      $inst setLocation $x [expr {$top_lane - $chosen * $row_h}]
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+    utl::info FLW 975 [format "Bus stage %s: %d registers in %d lanes." $pattern $count [llength $lanes]]
+  }
+  utl::info FLW 976 "Held $held bus stage registers in the south strip."
+}
+
+bus_stages_place
