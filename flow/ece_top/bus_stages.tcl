@@ -1,6 +1,7 @@
 # ============================================================================
 # bus_stages.tcl
-# Delta bus stages held in the south strip before global placement
+# Delta bus stages and the load queue held in the south strip before
+# global placement
 # ============================================================================
 #
 # Sourced before global placement, after port_registers.tcl. The plan puts
@@ -13,14 +14,23 @@
 # its slice's pin of the same bit, and held there while global placement
 # runs; post_global_place.tcl releases it with the port registers.
 
-# Stage register pattern, slice instance whose delta pin sets the place (or
-# "" for the first stage of the far bus), and the x range (um) of a stage
-# without a slice pin.
+#
+# The load port's queue goes there too, under u_slice2, where the plan puts
+# the load and flush arbiter. Placed beside the ingress in the west strip,
+# its merge data from the notch strip ran along the channel under the
+# northwest row beside the delta bus to u_slice0, which overflowed global
+# routing by 17,187 over u_xor and u_slice1; from the south strip it runs
+# down over the slices, along the south strip and up the west strip.
+#
+# Register pattern, slice instance whose delta pin sets the place (or ""
+# for registers spread by bit over an x range), that x range (um), and the
+# first lane, counted down from the strip's top row.
 set ::bus_stages {
-  u_delta1_stage.q*   u_slice1 {}
-  u_delta2_stage.q*   u_slice2 {}
-  u_delta3_stage_b.q* u_slice3 {}
-  u_delta3_stage_a.q* ""       {120 200}
+  u_delta1_stage.q*     u_slice1 {}        0
+  u_delta2_stage.q*     u_slice2 {}        0
+  u_delta3_stage_b.q*   u_slice3 {}        0
+  u_delta3_stage_a.q*   ""       {120 200} 0
+  u_load_port.g_entry*  ""       {160 290} 16
 }
 
 proc bus_stage_pin_x {block inst bit} {
@@ -61,7 +71,7 @@ proc bus_stages_place {} {
     utl::error FLW 972 "No row under the south row of partitions."
   }
 
-  foreach {pattern slice span} $::bus_stages {
+  foreach {pattern slice span first} $::bus_stages {
     set wanted {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -78,15 +88,17 @@ proc bus_stages_place {} {
     }
     set count [llength $wanted]
     set placed {}
-    foreach entry $wanted {
+    set rank  0
+    foreach entry [lsort -integer -index 1 $wanted] {
       lassign $entry inst bit
       if {$slice ne ""} {
         set x [bus_stage_pin_x $block [$block findInst $slice] $bit]
       } else {
         lassign $span x1 x2
-        set x [expr {round(($x1 + ($x2 - $x1) * ($bit + 0.5) / $count) * $dbu)}]
+        set x [expr {round(($x1 + ($x2 - $x1) * ($rank + 0.5) / $count) * $dbu)}]
       }
       lappend placed [list $inst $x]
+      incr rank
     }
 
     # Lanes fill from the strip's top row downward, each register in the
@@ -109,7 +121,7 @@ proc bus_stages_place {} {
       }
       set x [expr {max($target, [lindex $lanes $chosen])}]
       lset lanes $chosen [expr {$x + $width}]
-      $inst setLocation $x [expr {$top_lane - $chosen * $row_h}]
+      $inst setLocation $x [expr {$top_lane - ($first + $chosen) * $row_h}]
       $inst setPlacementStatus FIRM
       incr held
     }
