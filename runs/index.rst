@@ -46,6 +46,19 @@ ece_top     channel and north rows cut,  -161.5    -384     -6.3       n/a      
 ece_top     route copies, global route   not read  n/a      not read   14,304   n/a   5,523        ``ece_top/cts.rst``
 ece_top     northwest channel cut,       not read  n/a      not read   n/a      n/a   not recorded ``ece_top/cts.rst``
             placement failed
+ece_top     channel rows cut again,      not read  n/a      not read   n/a      n/a   not recorded ``ece_top/route.rst``
+            placement failed
+ece_top     channel soft blockage,       -208.5    -23,018  not read   n/a      n/a   not recorded ``ece_top/route.rst``
+            placement
+ece_top     that placement, tree         -501.6    n/a      -55.3      n/a      n/a   not recorded ``ece_top/route.rst``
+ece_top     that tree, global route      not read  n/a      not read   over     n/a   not recorded ``ece_top/route.rst``
+                                                                       11,262
+                                                                       cells
+ece_top     delta stages south,          -335.7    -11,822  not read   17,187   n/a   not recorded ``ece_top/route.rst``
+            placement and global route
+ece_top     load queue south,            -219.1    -17,720  not read   19,707   n/a   not recorded ``ece_top/route.rst``
+            placement and global route
+ece_top     that placement, tree         -358.7    n/a      -99.1      n/a      n/a   not recorded ``ece_top/route.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in
