@@ -789,10 +789,19 @@ notch horizontal edge (M7 pins)     615            3,860          every ``ld_`` 
 =================================== ============== ============== =========================================
 
 The channel under the northwest row is the most loaded region, at about 70%
-of its horizontal tracks before the M2 rails are taken out. The load data
-may instead run through the south strip, with a longer path, if the placed
-top shows congestion there. The congestion report of the first placed top
-replaces these estimates.
+of its horizontal tracks before the M2 rails are taken out. The placed top
+confirmed it: with the load queue under ``u_slice2``, the repeaters of its
+merge data were legalized into the channel's west end and overflowed it.
+The load queue therefore stands at the south strip's west end, under
+``u_slice1``, and its merge data climbs the west strip to the XOR input
+registers, which stand in the rows of their ``u_xor`` pins.
+
+No repeater can stand over a partition, and one that repair sets there is
+legalized into the nearest strip, which pulls its bus off its course. A
+two-point net on a partition pin whose pins lie across a partition in y
+(the delta buses to the stages, the slices' flush data) is therefore left
+unbuffered and runs straight on M7, which covers the 200 um over a slice in
+about 40 ps.
 
 The ``ing_`` and ``cpl_`` pins (613) are on the west edge of the northwest
 quadrant, beside the ingress registers. Every ``ld_`` and ``fl_`` pin (615)

@@ -15,12 +15,14 @@
 # runs; post_global_place.tcl releases it with the port registers.
 
 #
-# The load port's queue goes there too, under u_slice2, where the plan puts
-# the load and flush arbiter. Placed beside the ingress in the west strip,
-# its merge data from the notch strip ran along the channel under the
-# northwest row beside the delta bus to u_slice0, which overflowed global
-# routing by 17,187 over u_xor and u_slice1; from the south strip it runs
-# down over the slices, along the south strip and up the west strip.
+# The load port's queue goes there too, at the strip's west end under
+# u_slice1, so that its merge data climbs the west strip to the XOR input
+# registers. Placed beside the ingress, its merge data from the notch strip
+# ran along the channel under the northwest row beside the delta bus to
+# u_slice0 (overflow 17,187). Held under u_slice2, where the plan puts the
+# load and flush arbiter, its repeaters lay on the diagonal to the west
+# strip and were legalized into that channel's west end (762 of the 886
+# there), which overflowed again (runs/ece_top/route.rst).
 #
 # Register pattern, slice instance whose delta pin sets the place (or ""
 # for registers spread by bit over an x range), that x range (um), and the
@@ -30,7 +32,7 @@ set ::bus_stages {
   u_delta2_stage.q*     u_slice2 {}        0
   u_delta3_stage_b.q*   u_slice3 {}        0
   u_delta3_stage_a.q*   ""       {120 200} 0
-  u_load_port.g_entry*  ""       {160 290} 16
+  u_load_port.g_entry*  ""       {2 80}    16
 }
 
 proc bus_stage_pin_x {block inst bit} {
@@ -131,3 +133,79 @@ proc bus_stages_place {} {
 }
 
 bus_stages_place
+
+# ----------------------------------------------------------------------------
+# XOR input registers
+# ----------------------------------------------------------------------------
+# The XOR partition's input registers take the ingress head or the load
+# queue's merge data. Left free, placement pulled 157 of the 256 new-data
+# registers to the load queue in the south strip, so that each of those
+# bits ran down the west strip and up again to u_xor. Each register is held
+# in the west strip in the row of its u_xor pin, east of the port registers
+# of that row, so that only the merge data climbs the strip.
+set ::xor_input_stages {
+  u_ingress.in_new*  in_new
+  u_ingress.in_old*  in_old
+}
+
+proc xor_inputs_place {} {
+  set block [ord::get_db_block]
+  set xor   [$block findInst u_xor]
+  if {$xor eq "NULL"} {
+    utl::error FLW 977 "No instance u_xor."
+  }
+  set core [$block getCoreArea]
+  set row  [expr {round(0.270 * [$block getDefUnits])}]
+  set cap  [[$xor getBBox] xMin]
+  foreach strip_row [$block getRows] {
+    set box [$strip_row getBBox]
+    if {[$box xMin] == [$core xMin] && [$box xMax] <= [[$xor getBBox] xMin]} {
+      set cap [expr {min($cap, [$box xMax])}]
+    }
+  }
+
+  set held 0
+  foreach {pattern pin} $::xor_input_stages {
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![string match $pattern $name] || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {![regexp {\[(\d+)\\?\][^\[]*$} $name -> bit]} {
+        utl::error FLW 978 "XOR input register $name has no bit index."
+      }
+      set iterm [$xor findITerm "$pin\[$bit\]"]
+      if {$iterm eq "NULL"} {
+        utl::error FLW 979 "u_xor has no pin $pin\[$bit\]."
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set width [[$inst getMaster] getWidth]
+      set lane  [expr {max(0, int(($pin_y - [$core yMin]) / $row))}]
+      for {set step 0} {$step < 40} {incr step} {
+        set try [expr {$lane + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
+        set x [$core xMin]
+        if {[dict exists $::west_rows $try]} {
+          set x [dict get $::west_rows $try]
+        }
+        if {$x + $width <= $cap} {
+          break
+        }
+      }
+      if {$x + $width > $cap} {
+        utl::error FLW 980 "No room in the west strip for $name."
+      }
+      dict set ::west_rows $try [expr {$x + $width}]
+      $inst setLocation $x [expr {[$core yMin] + $try * $row}]
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+    if {$count == 0} {
+      utl::error FLW 981 "No XOR input register matches $pattern."
+    }
+    incr held $count
+  }
+  utl::info FLW 982 "Held $held XOR input registers beside their u_xor pins."
+}
+
+xor_inputs_place

@@ -88,6 +88,10 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/rows.tcl
 # route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Timing-driven placement keeps no repeater of its own, so that nets across
+# a partition can be kept free of them before repair (partition_nets.tcl).
+export GPL_KEEP_OVERFLOW = 0
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------

@@ -13,5 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 924 "Released $released port registers for legalization."
 
+source $::env(TOP_FLOW_DIR)/partition_nets.tcl
+
 source $::env(TOP_FLOW_DIR)/scan.tcl
 top_scan_stitch
