@@ -59,6 +59,12 @@ ece_top     delta stages south,          -335.7    -11,822  not read   17,187   
 ece_top     load queue south,            -219.1    -17,720  not read   19,707   n/a   not recorded ``ece_top/route.rst``
             placement and global route
 ece_top     that placement, tree         -358.7    n/a      -99.1      n/a      n/a   not recorded ``ece_top/route.rst``
+ece_top     XOR inputs held, placement   -229.0    -19,962  not read   26,565   n/a   not recorded ``ece_top/route.rst``
+            and global route
+ece_top     partition nets unbuffered,   -477.5    not kept not read   16,527   n/a   not recorded ``ece_top/route.rst``
+            placement and global route
+ece_top     load queue west, placement   -500.2    -236,900 not read   17,212   n/a   not recorded ``ece_top/route.rst``
+            and global route
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -9,11 +9,12 @@ Top: placement for routing
 This record follows ``cts.rst``, whose last global route of the top
 overflowed by 14,304 in the channel under the northwest row. Each build
 below was judged by a global route of a scratch copy of its database
-(layers M2 to M7, 3 threads, stopped during the router's extra
-iterations), with the congestion report drawn over the partitions by
-``scripts/congestion_map.py``: red for horizontal and blue for vertical
-overflow. A report holds at most 10,000 cells of each direction. The top
-is not routed in this record.
+(layers M2 to M7, 3 threads in the first builds and 12 in the last three,
+stopped during the router's extra iterations), with the congestion report
+drawn over the partitions by ``scripts/congestion_map.py``: red for
+horizontal and blue for vertical overflow. A report holds at most 10,000
+cells of each direction, so a sum taken from a full report is a lower
+bound. The top is not routed in this record.
 
 Channel rows cut
 ----------------
@@ -92,7 +93,7 @@ Load queue held in the south strip
 The load port's queue registers (540) were then held in the south strip
 under ``u_slice2``, where the plan puts the load and flush arbiter, so
 that the merge data would run down over the slices, along the south strip
-and up the west strip. That is the committed flow. Placement moved 2,614
+and up the west strip. Placement moved 2,614
 cells to rows (at most 105.4 um) and ended at -219.1 ps (TNS
 -17,720 ps). The tree stage ended at -358.7 ps setup (an ingress clock
 gate's enable, ``u_ingress.u_new_gate.u_icg_copy84``) and -99.1 ps hold
@@ -111,6 +112,98 @@ y = 100 um, 340 in all, 102 come from the ingress head registers
 580 ingress pins take most of its vertical tracks, so the 15 um west
 strip does not carry this traffic in this placement.
 
+XOR input registers held beside u_xor
+-------------------------------------
+
+The XOR partition's input registers (``u_ingress.in_new`` and
+``in_old``, 512) take the ingress head or the load queue's merge data.
+Placement had pulled 157 of the 256 new-data registers into the south
+strip beside the load queue, so that each such bit ran down the west strip
+from the head register and up again to its ``u_xor`` pin. They are now
+held before global placement in the row of their ``u_xor`` pin, east of
+the port registers (``flow/ece_top/bus_stages.tcl``, FLW-0982). Placed
+setup was -229.0 ps (TNS -19,962 ps), but global routing overflowed by
+26,565 at the fifth iteration, with the whole west strip beside
+``u_slice1`` congested vertically:
+
+.. image:: grt_xor_inputs_congestion.png
+   :width: 60%
+
+A census of the nets that cross y = 120 um with a pin in the west strip
+(1,175 nets) named the cause: 402 of them were delta bus nets of
+``u_xor``, whose repeaters had been legalized into the west strip, since
+no row lies over ``u_slice1`` and the strip was the nearest. Each such
+bus bit ran from ``u_xor`` down the strip to its repeaters and back over
+``u_slice1`` to its stage register, which also explains the horizontal
+overflow over the slice, where the top has no horizontal layer. Another
+234 were the load queue's merge data, which has to climb the strip.
+
+Nets across a partition left unbuffered
+---------------------------------------
+
+A point-to-point net on a partition pin whose pins lie across a
+partition in y is now marked dont_touch after global placement, ahead of
+repair (``flow/ece_top/partition_nets.tcl``), and global placement keeps
+none of the repeaters of its own timing repair (``GPL_KEEP_OVERFLOW`` =
+0), so that these nets are still whole when they are marked. Over a
+slice such a net runs on M7, whose 12.5 ohm/um carries 200 um in about
+40 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0982] Held 512 XOR input registers beside their u_xor pins.
+   [INFO FLW-0985] Marked 1032 nets across a partition dont_touch.
+
+The west strip's vertical overflow went away, and the fifth iteration's
+report summed 16,527, now all horizontal: over ``u_xor`` (8,420) and
+``u_slice1`` (5,660) next to the channel under the northwest row, whose
+west end the nets spill out of:
+
+.. image:: grt_partition_nets_congestion.png
+   :width: 60%
+
+Of the 886 repeaters that legalization had set in that channel's west
+end (x 15 to 114 um), 762 lie on the load queue's merge data on its way
+from under ``u_slice2`` to the XOR input registers: the resizer sets each
+repeater on the straight line between its driver and its load, here over
+``u_slice1``, and legalization then moves it to the nearest row, which
+for most of them is the channel. The rest carry the operands of the load
+and flush addresses from the sequencer and the APB registers to the notch
+strip.
+
+Placed timing was worse, with a worst path of -477.5 ps from
+``u_flush_arbiter.read_pointer[0]`` to ``fl_addr[20]``: the read pointer
+selects among the flush entries along the notch strip, and repair drove
+that select through a chain of over 30 buffers of about 20 ps each, by way of
+an inverter legalized at (441, 92) beside ``u_slice3``. The output
+``ld_ready`` missed by 463.7 ps, because its reset term comes from a
+shared inverter that placement set at the north end of the west strip.
+
+Load queue at the south strip's west end
+----------------------------------------
+
+The load queue's registers were then held at the south strip's west end
+(x 2 to 80 um, under ``u_slice1``), so that its merge data climbs the
+west strip to the XOR input registers instead of crossing the channel.
+Placement moved 1,806 cells off the partitions to the nearest row (at most
+148.1 um), against 2,392 for the first build of this record. The fifth
+iteration's report summed 17,212:
+
+.. image:: grt_queue_west_congestion.png
+   :width: 60%
+
+The horizontal overflow over ``u_xor`` fell from 8,420 to 5,709, but the
+west strip's vertical overflow came back (866) and the horizontal over
+``u_slice1`` rose from 5,660 to 7,933. The nets over ``u_slice1`` are
+two-point nets of repeater chains between the west strip at y = 117 to
+186 um and the channel at x = 73 to 122 um (``net37770`` from
+``wire37771`` at (12, 167) to ``wire37770`` at (122, 228)), which the
+router would have taken up the strip and along the channel had either
+had room. With both arrangements of the load queue, the west strip and
+the channel's west end together carry more than their tracks. Placed
+setup was -500.2 ps (TNS -236,900 ps), on the same two paths. This is the
+committed flow.
+
 Port line trial
 ---------------
 
@@ -126,6 +219,9 @@ Open
 
 Not reached: a top global route without overflow, the top's detailed
 route, GDS, sign-off run, flat timing and the scan shift, four-state and
-BIST runs on a final top netlist. The next builds need the west strip's
-vertical demand cut (its width, or the ingress interface's routes over
-``u_xor``) before the tree and the load port's paths are worth tuning.
+BIST runs on a final top netlist. The west strip and the channel's west
+end need more tracks or less traffic before the tree is worth building:
+a wider west strip within the plan's "about 15 um", and the load and flush
+address operands formed on the sequencer's side so that fewer of them
+cross to the notch strip. Placed timing needs the flush entry select and
+the ports' reset term built as trees rather than chains.
