@@ -728,26 +728,29 @@ um in y, the least common multiples of the site and the M3 and M5 pitches
 and of the row and the M4 pitch. Both levels take their tracks from the same
 offsets, so every partition pin then lies on a track of the top.
 
-The northwest row starts ``u_xor`` at 15.120 um, and ``u_slice0`` follows
-after a channel of 11.988 um and ends at 246.834 um, which is half the box
-width. The south arm needs 40 + 184.14 + 12 = 236.14 um, rounded up to the
-2.16 um grid, 237.6 um, which is half the box height. The slice row then
-stands at 41.58 um, which leaves a notch strip of 11.88 um. The bounding box
-is therefore 493.668 x 475.200 um. The L covers three quarters of it,
-175,943 um2, of which the five partitions take 108,438 um2. The south arm's
-three slices and two channels of 11.934 um end at 437.346 um of its 493.668
-um.
+The west strip is 19 um wide, at the upper end of the plan's "about
+15 um". It carries the ingress registers, the sequencer and the load
+queue's merge data on its way up to the XOR input registers, and at 15 um
+its global route overflowed. The northwest row starts ``u_xor`` at
+19.008 um, and ``u_slice0`` follows after a channel of 11.988 um and ends
+at 250.722 um, which is half the box width. The south arm needs 40 +
+184.14 + 12 = 236.14 um, rounded up to the 2.16 um grid, 237.6 um, which is
+half the box height. The slice row then stands at 41.58 um, which leaves a
+notch strip of 11.88 um. The bounding box is therefore 501.444 x 475.200
+um. The L covers three quarters of it, 178,715 um2, of which the five
+partitions take 108,438 um2. The south arm's three slices and two channels
+of 11.934 um end at 441.234 um of its 501.444 um.
 
 The partitions stand at the lower-left corners below, in um.
 
 ============== ========== ==========
 Instance       x          y
 ============== ========== ==========
-``u_xor``      15.120     237.600
-``u_slice0``   114.048    237.600
-``u_slice1``   15.120     41.580
-``u_slice2``   159.840    41.580
-``u_slice3``   304.560    41.580
+``u_xor``      19.008     237.600
+``u_slice0``   117.936    237.600
+``u_slice1``   19.008     41.580
+``u_slice2``   163.728    41.580
+``u_slice3``   308.448    41.580
 ============== ========== ==========
 
 11.4 Inside a slice

@@ -35,8 +35,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_FAST_LIBS) $(MACRO_LIB
 # Floorplan
 # ----------------------------------------------------------------------------
 # Strip and channel widths of the L outline (um). The partition sizes come
-# from their abstracts, so the outline follows them.
-export TOP_WEST_STRIP_UM   = 15
+# from their abstracts, so the outline follows them. The west strip carries
+# the ingress, the sequencer and the merge data climbing to u_xor; at 15 um
+# its global route overflowed (runs/ece_top/route.rst).
+export TOP_WEST_STRIP_UM   = 19
 export TOP_SOUTH_STRIP_UM  = 40
 export TOP_NOTCH_STRIP_UM  = 12
 export TOP_CHANNEL_UM      = 12
