@@ -65,6 +65,10 @@ ece_top     partition nets unbuffered,   -477.5    not kept not read   16,527   
             placement and global route
 ece_top     load queue west, placement   -500.2    -236,900 not read   17,212   n/a   not recorded ``ece_top/route.rst``
             and global route
+ece_top     west strip 20 um, placement  -568.5    -256,426 not read   6,806    n/a   not recorded ``ece_top/route.rst``
+            and global route (trial)
+ece_top     west strip 19 um, placement  -527.8    -208,879 not read   8,982    n/a   not recorded ``ece_top/route.rst``
+            and global route
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -204,6 +204,48 @@ the channel's west end together carry more than their tracks. Placed
 setup was -500.2 ps (TNS -236,900 ps), on the same two paths. This is the
 committed flow.
 
+West strip of 20 um (trial)
+---------------------------
+
+A scratch build of the same flow with a 20 um west strip (``u_xor`` and
+``u_slice1`` at x = 20.304 um, the northwest row 5.184 um longer) moved
+1,450 cells off the partitions (at most 144.3 um), and its fifth
+iteration's report summed 6,806 in 4,495 cells, under the report's cap:
+
+.. image:: grt_west_strip_20_congestion.png
+   :width: 60%
+
+The west strip's vertical overflow was gone (9), and what remained was
+horizontal beside the channel's west end, over the south half of ``u_xor``
+(3,733) and the north of ``u_slice1`` (2,681), with 380 in the channel
+itself. Placed setup was -568.5 ps (TNS -256,426 ps), on the same flush
+select and reset paths. The floorplan check takes the plan's "about 15 um"
+as 10 to 20 um, and a strip of 20 um measures 20.3 um from the die edge
+once the origin is snapped to the 0.432 um grid, so the flow now sets
+19 um.
+
+West strip of 19 um
+-------------------
+
+The committed flow sets a 19 um west strip (``u_xor`` and ``u_slice1`` at
+x = 19.008 um, bounding box 501.444 x 475.200 um). Placement moved 1,592
+cells off the partitions (at most 138.3 um) and ended at -527.8 ps (TNS
+-208,879 ps). The scratch global route summed 8,982 in 5,972 cells at the
+fifth iteration and 6,867 at the tenth, still falling:
+
+.. image:: grt_west_strip_19_congestion.png
+   :width: 60%
+
+The west strip keeps 81 of vertical overflow. The rest is horizontal at
+the channel's west end and beside it, over the south half of ``u_xor``
+(4,361, x = 50 to 105 um) and the north of ``u_slice1`` (3,910), with 573
+in the channel. Of the 300 nets with the most overflowing cells, traced
+back and forward through buffers, most join two logic cells; the named
+ones carry the flush and load address and version terms
+(``u_flush_arbiter.fl_addr``, ``version``, ``stripe``,
+``u_load_port.ld_req_addr``) and slice 0's control, all between the west
+strip and the notch strip, beside the delta bus to ``u_slice0``.
+
 Port line trial
 ---------------
 
@@ -219,9 +261,10 @@ Open
 
 Not reached: a top global route without overflow, the top's detailed
 route, GDS, sign-off run, flat timing and the scan shift, four-state and
-BIST runs on a final top netlist. The west strip and the channel's west
-end need more tracks or less traffic before the tree is worth building:
-a wider west strip within the plan's "about 15 um", and the load and flush
-address operands formed on the sequencer's side so that fewer of them
-cross to the notch strip. Placed timing needs the flush entry select and
-the ports' reset term built as trees rather than chains.
+BIST runs on a final top netlist. The channel's west end still carries
+more than its tracks. The next builds need fewer nets from the west strip
+to the notch strip there: the load and flush address operands formed on
+the sequencer's side, and repeaters that repair sets over a partition
+placed along the strips that the net will use rather than at the nearest
+row. Placed timing needs the flush entry select and the ports' reset term
+built as trees rather than chains.

@@ -43,12 +43,12 @@ now keeps the top's logic out (a soft blockage of 20%), and the delta
 stages and the load queue are held in the south strip as the plan has them;
 that cleared the channel and the notch area. The XOR input registers are
 now held beside their u_xor pins, the nets that cross a partition run
-unbuffered on M7, and the load queue sits at the south strip's west end.
-Global routing still overflows (17,212 in the fifth iteration), in the
-west strip and the channel's west end and over u_xor and u_slice1 beside
-them, and placed setup is -500.2 ps (runs/ece_top/route.rst); the last
-tree stage, on an earlier placement, ended at -358.7 ps setup and -99.1 ps
-hold. The top has no routing, GDS or sign-off run yet, so flat timing has
+unbuffered on M7, the load queue sits at the south strip's west end, and
+the west strip is 19 um wide. Global routing still overflows (8,982 in the
+fifth iteration, 6,867 in the tenth), at the west end of the channel under
+the northwest row and over u_xor and u_slice1 beside it, and placed setup
+is -527.8 ps (runs/ece_top/route.rst); the last tree stage, on an earlier
+placement, ended at -358.7 ps setup and -99.1 ps hold. The top has no routing, GDS or sign-off run yet, so flat timing has
 not run. The gate-level BIST count (5,126 cycles, all
 33 macros pass) and the four-state run passed on the top's synthesized
 netlist with both partitions' final netlists.
@@ -60,7 +60,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -500.2 ps setup placed, and -358.7 ps setup and -99.1 ps hold after the tree of an earlier placement | sign-off runs of the frozen builds; top placement and tree stage (runs/ece_top/route.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -527.8 ps setup placed, and -358.7 ps setup and -99.1 ps hold after the tree of an earlier placement | sign-off runs of the frozen builds; top placement and tree stage (runs/ece_top/route.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
