@@ -33,6 +33,10 @@ set ::bus_stages {
   u_delta3_stage_b.q*   u_slice3 {}        0
   u_delta3_stage_a.q*   ""       {120 200} 0
   u_load_port.g_entry*  ""       {2 80}    16
+  u_flush_arbiter.g_entry* ""     {252 368} 6
+  u_flush_arbiter.stripe*  ""     {252 300} 32
+  u_flush_arbiter.version* ""     {300 330} 32
+  u_load_port.queue_stripe* ""    {372 430} 6
 }
 
 proc bus_stage_pin_x {block inst bit} {

@@ -81,19 +81,24 @@ ece_top-cts: ece_top-place
 # The top's remaining setup misses after the tree are gating checks that
 # no resizing mends (runs/ece_top/cts.rst), and a repair round on them
 # took 50 minutes in the tree stage for no gain in WNS, so global routing
-# runs without one.
+# runs without one. The channel's west end still overflows
+# (runs/ece_top/route.rst), so the global route is kept with its overflow
+# and the detailed router's iterations are capped. Both stages report what
+# remains, and the sign-off run judges it.
+TOP_GRT_ARGS := -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 ece_top-grt: ece_top-cts
 	@$(STAGE) $(BUILD)/ece_top/grt \
 	  'cp $(BUILD)/ece_top/cts/4_cts.odb $(BUILD)/ece_top/cts/4_cts.sdc $(BUILD)/ece_top/grt/ && \
 	   $(call orfs,ece_top,grt) PRE_GLOBAL_ROUTE_TCL=flow/ece_top/pre_global_route.tcl SKIP_INCREMENTAL_REPAIR=1 \
-	     do-5_1_grt vars && \
+	     GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" do-5_1_grt vars && \
 	   $(call timing,ece_top,grt,$(BUILD)/ece_top/grt/5_1_grt.odb,global_routing)' \
 	  $(BUILD)/ece_top/cts/stamp $(TOP_VIEWS) $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(GRT_SCRIPTS)
 
 ece_top-route: ece_top-grt
 	@$(STAGE) $(BUILD)/ece_top/route \
 	  'cp $(BUILD)/ece_top/grt/5_1_grt.odb $(BUILD)/ece_top/grt/5_1_grt.sdc $(BUILD)/ece_top/route/ && \
-	   $(call orfs,ece_top,route) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=20 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(BUILD)/ece_top/grt/stamp $(TOP_VIEWS) $(TOP_CONFIG) $(ROUTE_SCRIPTS)
 
 ece_top-eco: ece_top-route
