@@ -799,6 +799,15 @@ The load queue therefore stands at the south strip's west end, under
 ``u_slice1``, and its merge data climbs the west strip to the XOR input
 registers, which stand in the rows of their ``u_xor`` pins.
 
+The flush FIFO stands in the south strip under the flush pins (x 252 to
+368 um), with the flush stripe and version registers beside it, and the
+load port's queued stripes stand under the load request pins (x 372 to
+430 um). Only the port registers are in the notch strip, so that the
+sequencer's stripe and version reach the arbiter along the west and south
+strips, and only the finished addresses and the FIFO's output rise over the
+slices. Placed along the notch strip, the FIFO drew those operands along
+the channel under the northwest row.
+
 No repeater can stand over a partition, and one that repair sets there is
 legalized into the nearest strip, which pulls its bus off its course. A
 two-point net on a partition pin whose pins lie across a partition in y

@@ -69,6 +69,17 @@ ece_top     west strip 20 um, placement  -568.5    -256,426 not read   6,806    
             and global route (trial)
 ece_top     west strip 19 um, placement  -527.8    -208,879 not read   8,982    n/a   not recorded ``ece_top/route.rst``
             and global route
+ece_top     flush FIFO south, placement  -644.5    -362,002 not read   3,428    n/a   not recorded ``ece_top/route.rst``
+            and global route
+ece_top     that placement, tree         -676.0    -767,425 -98.8      n/a      n/a   not recorded ``ece_top/route.rst``
+ece_top     that tree, global route      not read  n/a      not read   7,894    n/a   not recorded ``ece_top/route.rst``
+            stage, 20th iteration
+ece_xor     delta pins in bands,         +21.7     0        not read   n/a      n/a   not recorded ``ece_top/route.rst``
+            placement (trial)
+ece_xor     that trial, ECO round        stopped   n/a      not read   n/a      n/a   not recorded ``ece_top/route.rst``
+            (DRT-1231)
+ece_top     on those pins, placement     -453.1    -180,315 not read   3,458    n/a   not recorded ``ece_top/route.rst``
+            and global route (trial)
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -256,15 +256,116 @@ their registers spread from -104.2 to +289.8 ps about the mean, since the
 sinks lie along 400 um of the west strip and the leaves drove long wires.
 It was taken back.
 
+Flush FIFO in the south strip
+-----------------------------
+
+The plan puts the load and flush arbiter in the south strip under
+``u_slice2``, with only its port registers in the notch strip. Left free,
+placement had strung the flush FIFO along the notch strip beside the
+``fl_`` registers, so that the flush and load address terms ran from the
+sequencer in the west strip along the channel. The FIFO's 2,056
+registers, the flush stripe and version registers and the load port's
+queued stripes are now held before global placement like the delta
+stages: the FIFO (24 lanes) and the flush registers under the flush pins
+(x 252 to 368 um), the queued stripes under the load request pins (x 372
+to 430 um).
+
+.. code-block:: text
+
+   [INFO FLW-0975] Bus stage u_flush_arbiter.g_entry*: 2056 registers in 24 lanes.
+   [INFO FLW-0976] Held 3708 bus stage registers in the south strip.
+   [INFO FLW-0925] Moved 2142 cells off the rows to the nearest row, at most 108.4 um.
+
+On the globally placed database, 315 logical nets (traced through
+buffers and inverters) join the west strip or ``u_xor`` to the channel
+east of ``u_xor``, the notch strip or the port edge of ``u_slice0``, and
+256 of them are the delta bus to ``u_slice0``. A scratch global route of
+the placed database (8 threads, five iterations) summed 3,428 in 2,753
+cells, against 8,982 for the 19 um build:
+
+.. image:: grt_flush_south_congestion.png
+   :width: 60%
+
+Placed setup was -644.5 ps (TNS -362,002 ps). The worst path now runs
+from ``ld_req_ready`` through the load port's request step logic to
+``u_load_port.ld_req_addr[35]``, over two wires of about 100 ps each
+between the notch strip and the queued stripes.
+
+The committed flow then built the tree on this placement. The stage's
+check passed, and its report read:
+
+.. code-block:: text
+
+   hold buffers     8050
+   setup WNS slow   -676.0 ps
+   setup TNS slow   -767424.5 ps
+   hold WNS fast    -98.8 ps
+   hold TNS fast    -15512.0 ps
+
+The global route stage of the committed flow, which now keeps its
+overflow, summed 9,476 at the fifth iteration, 8,589 at the tenth and
+7,967 at the fifteenth and 7,894 at the twentieth, where it had
+levelled off and was stopped. The tree's hold buffers and repair buffers
+had added cells in the congested area, so the figures lie above those of
+the placed database. No detailed route was started on it.
+
+Delta pins of the XOR partition
+-------------------------------
+
+The global route guides of the scratch route show what remains. Of the
+guides on the horizontal layers (M2, M4, M6) that lie over a partition,
+where the top has no horizontal track, 883 are over ``u_slice1`` and 86
+over ``u_xor``, on 230 nets. The worst 25 nets are all delta bus nets
+from ``u_xor`` to the delta stages, for example ``u_delta1_stage.d[121]``
+from ``u_xor/delta1[121]`` at (74, 238) to its stage register at
+(103, 38). The pin placer of the XOR partition had set its delta pins
+along only part of the south edge, which runs from x 19.0 to 105.9 um:
+
+============ ====== =================
+Bus          Pins   x (um)
+============ ====== =================
+``delta0``   256    38.6 to 88.4
+``delta1``   256    29.5 to 92.0
+``delta2``   256    28.4 to 91.9
+``delta3``   256    28.3 to 62.1
+============ ====== =================
+
+The 768 nets of ``delta1`` to ``delta3`` descend over ``u_slice1`` on
+M7, whose tracks (64 nm pitch, less the router's 15% and the supply
+straps' 10%) number about 765 over those 64 um, and fewer where
+``delta3`` crowds the west half. That shortage was the first suspect.
+
+XOR partition pins in bands (trial)
+-----------------------------------
+
+A scratch build of the XOR partition dealt its delta pins in eight bands
+along the whole south edge, bits 32k to 32k+31 of all four buses in band
+k from the west, as its west edge already does for the data inputs. The
+pins then spread over 7.7 to 80.6 um of the partition's 86.9 um edge,
+each band with 96 descending nets against about 130 M7 tracks. The
+partition's placed setup was +21.7 ps (3 threads), against +23.4 ps for
+the committed build. Its ECO round then stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin _31563_/A does not have access point
+
+A scratch top placement on that build's placed views (6 threads) ended
+at -453.1 ps, and its global route summed 3,458 at the fifth iteration,
+against 3,428 with the committed pins. The worst nets were again delta
+bus nets with horizontal guides over ``u_slice1``, so the M7 track count
+was not the cause, and the change was not kept. The ECO round's stop on
+a pin without an access point is a weakness of ``flow/scripts/eco.tcl``
+that this build showed and that the committed builds have not met.
+
 Open
 ----
 
 Not reached: a top global route without overflow, the top's detailed
 route, GDS, sign-off run, flat timing and the scan shift, four-state and
-BIST runs on a final top netlist. The channel's west end still carries
-more than its tracks. The next builds need fewer nets from the west strip
-to the notch strip there: the load and flush address operands formed on
-the sequencer's side, and repeaters that repair sets over a partition
-placed along the strips that the net will use rather than at the nearest
-row. Placed timing needs the flush entry select and the ports' reset term
-built as trees rather than chains.
+BIST runs on a final top netlist. The delta bus nets between ``u_xor``
+and their stage registers turn over ``u_slice1`` and in the channel
+under ``u_xor``. Placed timing needs the load request's step logic near
+its port registers, the flush entry select and the ports' reset term
+built as trees rather than chains, and hold at the top is open after the
+tree (-98.8 ps at FF).

@@ -30,28 +30,19 @@ The top is placed on the partitions' final views. Its clock is built from
 copies of its clock gates beside their registers, one tree for registers
 and copies, and a repeated line from the clock pin to each partition,
 padded so that every partition's registers meet the top's within 10 ps at
-SS (doc/specification.rst, section 2.5). The port registers' clocks are
-then moved toward the mean, and hold repair uses delay cells. The last
-tree stage ended at -87.3 ps setup and -60.7 ps hold, with ingress
-registers up to 128.6 ps after the mean. Global routing of the top has not
-converged: the partitions' pins are now on the top's tracks, but the
-global router took the partitions' M6 obstruction as blocking M7 over them
-as well, so the top could route nothing over a partition. The top now reads
-route copies of the abstracts without that obstruction and blocks M6 itself,
-which took the vertical overflow away. The channel under the northwest row
-now keeps the top's logic out (a soft blockage of 20%), and the delta
-stages and the load queue are held in the south strip as the plan has them;
-that cleared the channel and the notch area. The XOR input registers are
-now held beside their u_xor pins, the nets that cross a partition run
-unbuffered on M7, the load queue sits at the south strip's west end, and
-the west strip is 19 um wide. Global routing still overflows (8,982 in the
-fifth iteration, 6,867 in the tenth), at the west end of the channel under
-the northwest row and over u_xor and u_slice1 beside it, and placed setup
-is -527.8 ps (runs/ece_top/route.rst); the last tree stage, on an earlier
-placement, ended at -358.7 ps setup and -99.1 ps hold. The top has no routing, GDS or sign-off run yet, so flat timing has
-not run. The gate-level BIST count (5,126 cycles, all
-33 macros pass) and the four-state run passed on the top's synthesized
-netlist with both partitions' final netlists.
+SS (doc/specification.rst, section 2.5). The delta stages, the load queue,
+the flush FIFO and the address registers are held in the south strip, the
+XOR input registers beside their u_xor pins, and nets across a partition
+run unbuffered on M7. Global routing of the top still overflows. With the
+flush FIFO under its pins, the placed top overflows 3,428 at the fifth
+iteration (8,982 before); after the tree the global route stage levels off
+at 7,894, over u_slice1 and in the channel under u_xor, where the delta bus
+nets turn between their u_xor pins and their stage registers. Placed setup
+is -644.5 ps, and the tree stage ends at -676.0 ps setup and -98.8 ps hold
+(runs/ece_top/route.rst). The top has no detailed route, GDS or sign-off
+run yet, so flat timing has not run. The gate-level BIST count (5,126
+cycles, all 33 macros pass) and the four-state run passed on the top's
+synthesized netlist with both partitions' final netlists.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -60,7 +51,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -527.8 ps setup placed, and -358.7 ps setup and -99.1 ps hold after the tree of an earlier placement | sign-off runs of the frozen builds; top placement and tree stage (runs/ece_top/route.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -644.5 ps setup placed, -676.0 ps setup and -98.8 ps hold after the tree | sign-off runs of the frozen builds; top placement and tree stage (runs/ece_top/route.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
@@ -103,7 +94,7 @@ level. Only SIGNOFF PASS counts as signed off.
 |---|---|
 | `scripts/ci.sh` | the test command: lock, design, testbench, coverage and mutants, both partitions through placement, early sign-off of every level, the flat timing cases and the project's own checks |
 | `make views` | both partitions to GDS and their abstract and timing views |
-| `make ece_top-final` | the top to GDS on those views (it stops at present in the clock tree stage's check, see Status) |
+| `make ece_top-final` | the top to GDS on those views (its global route still overflows, see Status) |
 | `make model` | the two Murphi models (outside CI, about five minutes) |
 | `make signoff` | every level to GDS, the whole sign-off of each level, flat timing, the gate-level BIST count, scan shift and four-state runs on the final netlists |
 
