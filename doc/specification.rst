@@ -799,6 +799,12 @@ The load queue therefore stands at the south strip's west end, under
 ``u_slice1``, and its merge data climbs the west strip to the XOR input
 registers, which stand in the rows of their ``u_xor`` pins.
 
+The delta stages of the buses to ``u_slice1`` to ``u_slice3`` stand in the
+south strip under their ``u_xor`` pins of the same bit, so that each bit
+runs straight down on M7 over ``u_slice1`` and turns toward its slice in
+the south strip. The second stage of the bus to ``u_slice3`` stands under
+that slice's pins.
+
 The flush FIFO stands in the south strip under the flush pins (x 252 to
 368 um), with the flush stripe and version registers beside it, and the
 load port's queued stripes stand under the load request pins (x 372 to

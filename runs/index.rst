@@ -80,6 +80,9 @@ ece_xor     that trial, ECO round        stopped   n/a      not read   n/a      
             (DRT-1231)
 ece_top     on those pins, placement     -453.1    -180,315 not read   3,458    n/a   not recorded ``ece_top/route.rst``
             and global route (trial)
+ece_top     delta stages under u_xor     not read  n/a      not read   264      n/a   not recorded ``ece_top/route.rst``
+            pins, global placement and
+            global route
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -5,15 +5,14 @@
 # ============================================================================
 #
 # Sourced before global placement, after port_registers.tcl. The plan puts
-# the top's bus pipeline in the south strip, with each slice's delta stage
-# under that slice's port edge (specification, section 11). Left to
-# wirelength alone, placement put the stages in the west strip beside the
-# XOR partition's pins, so that each delta bus ran down the 15 um strip
-# twice and global routing overflowed there (runs/ece_top/cts.rst). Each
-# stage register is therefore set down in the south strip, in lanes under
-# its slice's pin of the same bit, and held there while global placement
-# runs; post_global_place.tcl releases it with the port registers.
-
+# the top's bus pipeline in the south strip (specification, section 11).
+# Left to wirelength alone, placement put the stages in the west strip
+# beside the XOR partition's pins, so that each delta bus ran down the
+# 15 um strip twice and global routing overflowed there
+# (runs/ece_top/cts.rst). Each stage register is therefore set down in the
+# south strip, in lanes under a pin of the same bit, and held there while
+# global placement runs; post_global_place.tcl releases it with the port
+# registers.
 #
 # The load port's queue goes there too, at the strip's west end under
 # u_slice1, so that its merge data climbs the west strip to the XOR input
@@ -24,25 +23,34 @@
 # strip and were legalized into that channel's west end (762 of the 886
 # there), which overflowed again (runs/ece_top/route.rst).
 #
-# Register pattern, slice instance whose delta pin sets the place (or ""
+# The stages of the buses that descend over u_slice1 stand under their
+# u_xor pins, so that each bit runs straight down on M7 and turns toward
+# its slice in the south strip, where horizontal tracks are plentiful.
+# Held under the slices' pins instead, each bit turned over u_slice1, where
+# the top has no horizontal track, and global routing overflowed there
+# (runs/ece_top/route.rst).
+#
+# Register pattern, instance and pin bus whose bit sets the place (or ""
 # for registers spread by bit over an x range), that x range (um), and the
 # first lane, counted down from the strip's top row.
 set ::bus_stages {
-  u_delta1_stage.q*     u_slice1 {}        0
-  u_delta2_stage.q*     u_slice2 {}        0
-  u_delta3_stage_b.q*   u_slice3 {}        0
-  u_delta3_stage_a.q*   ""       {120 200} 0
-  u_load_port.g_entry*  ""       {2 80}    16
-  u_flush_arbiter.g_entry* ""     {252 368} 6
-  u_flush_arbiter.stripe*  ""     {252 300} 32
-  u_flush_arbiter.version* ""     {300 330} 32
-  u_load_port.queue_stripe* ""    {372 430} 6
+  u_delta1_stage.q*         u_xor/delta1    {}        0
+  u_delta2_stage.q*         u_xor/delta2    {}        16
+  u_delta3_stage_a.q*       u_xor/delta3    {}        32
+  u_delta3_stage_b.q*       u_slice3/delta  {}        0
+  u_load_port.g_entry*      ""              {2 80}    64
+  u_flush_arbiter.g_entry*  ""              {252 368} 6
+  u_flush_arbiter.stripe*   ""              {252 300} 32
+  u_flush_arbiter.version*  ""              {300 330} 32
+  u_load_port.queue_stripe* ""              {372 430} 6
 }
 
-proc bus_stage_pin_x {block inst bit} {
-  set iterm [$inst findITerm "delta\[$bit\]"]
+proc bus_stage_pin_x {block place bit} {
+  lassign [split $place /] name bus
+  set inst  [$block findInst $name]
+  set iterm [$inst findITerm "$bus\[$bit\]"]
   if {$iterm eq "NULL"} {
-    utl::error FLW 971 "[$inst getName] has no pin delta\[$bit\]."
+    utl::error FLW 971 "$name has no pin $bus\[$bit\]."
   }
   lassign [$iterm getAvgXY] found x y
   return $x
@@ -98,7 +106,7 @@ proc bus_stages_place {} {
     foreach entry [lsort -integer -index 1 $wanted] {
       lassign $entry inst bit
       if {$slice ne ""} {
-        set x [bus_stage_pin_x $block [$block findInst $slice] $bit]
+        set x [bus_stage_pin_x $block $slice $bit]
       } else {
         lassign $span x1 x2
         set x [expr {round(($x1 + ($x2 - $x1) * ($rank + 0.5) / $count) * $dbu)}]

@@ -358,14 +358,45 @@ was not the cause, and the change was not kept. The ECO round's stop on
 a pin without an access point is a weakness of ``flow/scripts/eco.tcl``
 that this build showed and that the committed builds have not met.
 
+Delta stages under the u_xor pins
+---------------------------------
+
+The stages of ``delta1``, ``delta2`` and the first stage of ``delta3``
+are now held in the south strip under their ``u_xor`` pins of the same
+bit (lanes 0, 16 and 32 from the strip's top row), so that each bit runs
+straight down on M7 over ``u_slice1`` and turns toward its slice only
+after the stage, in the south strip. The second ``delta3`` stage stays
+under ``u_slice3``'s pins, and the load queue moves down to lane 64.
+
+.. code-block:: text
+
+   [INFO FLW-0975] Bus stage u_delta1_stage.q*: 256 registers in 21 lanes.
+   [INFO FLW-0975] Bus stage u_delta2_stage.q*: 256 registers in 18 lanes.
+   [INFO FLW-0975] Bus stage u_delta3_stage_a.q*: 256 registers in 25 lanes.
+
+The lanes of the three stages overlap by up to five rows, since their
+first lanes were set before their lane counts were known, so the
+legalizer moves some of them. A scratch global route (five iterations)
+of the globally placed database, before repair, summed 264 in 233 cells,
+against 4,241 for the same database of the flush FIFO build:
+
+.. image:: grt_stages_xor_congestion.png
+   :width: 60%
+
+What remains lies in the channel's west end and in one column inside the
+controller's quarter above the notch strip (x about 328 um), which no top
+net may enter below M8 and which the next build must explain. The
+placement with repair and legalization, the tree and the routing of this
+build were not reached in this record.
+
 Open
 ----
 
 Not reached: a top global route without overflow, the top's detailed
 route, GDS, sign-off run, flat timing and the scan shift, four-state and
-BIST runs on a final top netlist. The delta bus nets between ``u_xor``
-and their stage registers turn over ``u_slice1`` and in the channel
-under ``u_xor``. Placed timing needs the load request's step logic near
+BIST runs on a final top netlist. With the delta stages under their
+``u_xor`` pins the globally placed top nearly routes; the full placement,
+tree and global route of that build come next. Placed timing needs the load request's step logic near
 its port registers, the flush entry select and the ports' reset term
 built as trees rather than chains, and hold at the top is open after the
 tree (-98.8 ps at FF).

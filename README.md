@@ -37,8 +37,10 @@ run unbuffered on M7. Global routing of the top still overflows. With the
 flush FIFO under its pins, the placed top overflows 3,428 at the fifth
 iteration (8,982 before); after the tree the global route stage levels off
 at 7,894, over u_slice1 and in the channel under u_xor, where the delta bus
-nets turn between their u_xor pins and their stage registers. Placed setup
-is -644.5 ps, and the tree stage ends at -676.0 ps setup and -98.8 ps hold
+nets turned between their u_xor pins and their stage registers. With the
+delta stages now held under their u_xor pins, a scratch global route of the
+globally placed top overflows 264; that build has not gone further. The
+flush FIFO build's placed setup is -644.5 ps, and its tree stage ends at -676.0 ps setup and -98.8 ps hold
 (runs/ece_top/route.rst). The top has no detailed route, GDS or sign-off
 run yet, so flat timing has not run. The gate-level BIST count (5,126
 cycles, all 33 macros pass) and the four-state run passed on the top's
