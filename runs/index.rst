@@ -83,6 +83,8 @@ ece_top     on those pins, placement     -453.1    -180,315 not read   3,458    
 ece_top     delta stages under u_xor     not read  n/a      not read   264      n/a   not recorded ``ece_top/route.rst``
             pins, global placement and
             global route
+ece_top     that build, placement and    -548.0    -242,929 not read   75       n/a   not recorded ``ece_top/route.rst``
+            global route
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -378,16 +378,18 @@ The lanes of the three stages overlap by up to five rows, since their
 first lanes were set before their lane counts were known, so the
 legalizer moves some of them. A scratch global route (five iterations)
 of the globally placed database, before repair, summed 264 in 233 cells,
-against 4,241 for the same database of the flush FIFO build:
+against 4,241 for the same database of the flush FIFO build. The
+finished placement (12 threads, the committed flow) moved 1,967 cells off
+the partitions to the nearest row (at most 94.1 um) and ended at
+-548.0 ps setup (TNS -242,929 ps). Its scratch global route (12 threads,
+five iterations) summed 75 in 58 cells, against 3,428:
 
 .. image:: grt_stages_xor_congestion.png
    :width: 60%
 
-What remains lies in the channel's west end and in one column inside the
-controller's quarter above the notch strip (x about 328 um), which no top
-net may enter below M8 and which the next build must explain. The
-placement with repair and legalization, the tree and the routing of this
-build were not reached in this record.
+What remains are single cells along the west edge of ``u_slice1`` and
+two over its south half. The tree, global route stage and detailed
+route of this build were not reached in this record.
 
 Open
 ----
@@ -395,8 +397,8 @@ Open
 Not reached: a top global route without overflow, the top's detailed
 route, GDS, sign-off run, flat timing and the scan shift, four-state and
 BIST runs on a final top netlist. With the delta stages under their
-``u_xor`` pins the globally placed top nearly routes; the full placement,
-tree and global route of that build come next. Placed timing needs the load request's step logic near
+``u_xor`` pins the placed top's scratch global route overflows 75; the
+tree, global route stage and detailed route of that build come next. Placed timing needs the load request's step logic near
 its port registers, the flush entry select and the ports' reset term
 built as trees rather than chains, and hold at the top is open after the
 tree (-98.8 ps at FF).

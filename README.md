@@ -38,9 +38,9 @@ flush FIFO under its pins, the placed top overflows 3,428 at the fifth
 iteration (8,982 before); after the tree the global route stage levels off
 at 7,894, over u_slice1 and in the channel under u_xor, where the delta bus
 nets turned between their u_xor pins and their stage registers. With the
-delta stages now held under their u_xor pins, a scratch global route of the
-globally placed top overflows 264; that build has not gone further. The
-flush FIFO build's placed setup is -644.5 ps, and its tree stage ends at -676.0 ps setup and -98.8 ps hold
+delta stages now held under their u_xor pins, the placed top's scratch
+global route overflows 75 and placed setup is -548.0 ps; that build has not
+gone further. The flush FIFO build's tree stage ended at -676.0 ps setup and -98.8 ps hold
 (runs/ece_top/route.rst). The top has no detailed route, GDS or sign-off
 run yet, so flat timing has not run. The gate-level BIST count (5,126
 cycles, all 33 macros pass) and the four-state run passed on the top's
@@ -53,7 +53,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -644.5 ps setup placed, -676.0 ps setup and -98.8 ps hold after the tree | sign-off runs of the frozen builds; top placement and tree stage (runs/ece_top/route.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -548.0 ps setup placed; -676.0 ps setup and -98.8 ps hold after the tree of the previous placement | sign-off runs of the frozen builds; top placement and tree stage (runs/ece_top/route.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
