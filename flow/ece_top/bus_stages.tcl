@@ -14,7 +14,7 @@
 # global placement runs; post_global_place.tcl releases it with the port
 # registers.
 #
-# The load port's queue goes there too, at the strip's west end under
+# The load port's merge entries go there too, at the strip's west end under
 # u_slice1, so that its merge data climbs the west strip to the XOR input
 # registers. Placed beside the ingress, its merge data from the notch strip
 # ran along the channel under the northwest row beside the delta bus to
@@ -31,18 +31,21 @@
 # (runs/ece_top/route.rst).
 #
 # Register pattern, instance and pin bus whose bit sets the place (or ""
-# for registers spread by bit over an x range), that x range (um), and the
-# first lane, counted down from the strip's top row.
+# for registers spread by bit over an x range), that x range (um), the
+# first lane, counted down from the strip's top row, and the lane stride.
+# The flush FIFO's entries take every other lane: packed into 24 solid
+# lanes, their read select and 1,731 hold buffers had no room beside them,
+# and 26,422 of the first routed top's 29,178 router markers lay there
+# (runs/ece_top/first_pass.rst).
 set ::bus_stages {
-  u_delta1_stage.q*         u_xor/delta1    {}        0
-  u_delta2_stage.q*         u_xor/delta2    {}        22
-  u_delta3_stage_a.q*       u_xor/delta3    {}        41
-  u_delta3_stage_b.q*       u_slice3/delta  {}        0
-  u_load_port.g_entry*      ""              {2 80}    67
-  u_flush_arbiter.g_entry*  ""              {252 368} 6
-  u_flush_arbiter.stripe*   ""              {252 300} 32
-  u_flush_arbiter.version*  ""              {300 330} 32
-  u_load_port.queue_stripe* ""              {372 430} 6
+  u_delta1_stage.q*         u_xor/delta1    {}        0   1
+  u_delta2_stage.q*         u_xor/delta2    {}        22  1
+  u_delta3_stage_a.q*       u_xor/delta3    {}        41  1
+  u_delta3_stage_b.q*       u_slice3/delta  {}        0   1
+  u_load_port.g_entry*      ""              {2 80}    67  1
+  u_flush_arbiter.g_entry*  ""              {252 368} 6   2
+  u_flush_arbiter.stripe*   ""              {252 300} 56  1
+  u_flush_arbiter.version*  ""              {300 330} 56  1
 }
 
 proc bus_stage_pin_x {block place bit} {
@@ -85,7 +88,7 @@ proc bus_stages_place {} {
     utl::error FLW 972 "No row under the south row of partitions."
   }
 
-  foreach {pattern slice span first} $::bus_stages {
+  foreach {pattern slice span first stride} $::bus_stages {
     set wanted {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -135,7 +138,7 @@ proc bus_stages_place {} {
       }
       set x [expr {max($target, [lindex $lanes $chosen])}]
       lset lanes $chosen [expr {$x + $width}]
-      $inst setLocation $x [expr {$top_lane - ($first + $chosen) * $row_h}]
+      $inst setLocation $x [expr {$top_lane - ($first + $stride * $chosen) * $row_h}]
       $inst setPlacementStatus FIRM
       incr held
     }
@@ -221,3 +224,112 @@ proc xor_inputs_place {} {
 }
 
 xor_inputs_place
+
+# ----------------------------------------------------------------------------
+# Control registers
+# ----------------------------------------------------------------------------
+# Left free, placement pulled the sequencer and the ingress control
+# registers to the load port's merge entries in the south strip's west end,
+# 200 to 450 um from the ingress, completion and descriptor registers that
+# they enable in the west strip, and the load request issue registers to the
+# south strip under u_slice3, 200 um below the load request port. Seven
+# startpoints there held 92% of the negative slack after global route
+# (runs/ece_top/first_pass.rst). Each group is therefore held in a box
+# beside the registers it drives, spread over the box's rows at a share of
+# each row's width, so that its logic finds room between them; the
+# registers are released after global placement like the others.
+#
+# Register patterns, box (x1 x2 y1 y2, um) and the share of a row's width.
+set ::control_holds {
+  {u_sequencer.* u_ingress.head_valid* u_ingress.spare_valid*
+   u_ingress.chunk_open* u_ingress.beat_count* u_ingress.head_beat*
+   u_ingress.spare_beat* u_ingress.in_valid* u_ingress.in_pass*
+   u_load_port.merge_count* u_load_port.merge_read* u_load_port.merge_write*
+   u_load_port.pending_beat* u_load_port.pop_q*}
+  {0 19 366 402} 0.45
+  {u_load_port.queue_* u_load_port.request_step* u_load_port.pending_slot*
+   u_load_port.pending_kind* u_load_port.pending_read* u_load_port.pending_write*
+   u_load_port.outstanding_count* u_load_port.credit*}
+  {360 440 226 237} 0.35
+  {u_core_reset_sync.*}
+  {2 19 42 46} 0.5
+}
+
+proc control_holds_place {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set site  [expr {round(0.054 * $dbu)}]
+  set total 0
+  foreach {patterns box share} $::control_holds {
+    lassign $box x1 x2 y1 y2
+    set x1 [expr {round($x1 * $dbu)}]
+    set x2 [expr {round($x2 * $dbu)}]
+    set y1 [expr {round($y1 * $dbu)}]
+    set y2 [expr {round($y2 * $dbu)}]
+
+    # The box's rows, bottom up, each with the part of its width that the
+    # box covers
+    set rows {}
+    foreach row [$block getRows] {
+      set r [$row getBBox]
+      if {[$r yMin] >= $y1 && [$r yMax] <= $y2 && [$r xMax] > $x1 && [$r xMin] < $x2} {
+        set left  [expr {max([$r xMin], $x1)}]
+        set right [expr {min([$r xMax], $x2)}]
+        lappend rows [list [$r yMin] $left $right]
+      }
+    }
+    set rows [lsort -integer -index 0 $rows]
+    if {[llength $rows] == 0} {
+      utl::error FLW 983 "No row in the control box {$box}."
+    }
+
+    set wanted {}
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          lappend wanted $inst
+          break
+        }
+      }
+    }
+    if {[llength $wanted] == 0} {
+      utl::error FLW 984 "No control register matches {$patterns}."
+    }
+
+    # Registers go round the rows in name order, so that the bits of one
+    # register lie side by side in a column of rows.
+    set used  [lrepeat [llength $rows] 0]
+    set index 0
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $wanted] {
+      set width [[$inst getMaster] getWidth]
+      set placed 0
+      for {set tries 0} {$tries < [llength $rows]} {incr tries} {
+        set k [expr {$index % [llength $rows]}]
+        incr index
+        lassign [lindex $rows $k] y left right
+        if {[lindex $used $k] + $width <= $share * ($right - $left)} {
+          set x [expr {$left + (([lindex $used $k] / $share) / $site) * $site}]
+          $inst setLocation [expr {int($x)}] $y
+          $inst setPlacementStatus FIRM
+          lset used $k [expr {[lindex $used $k] + $width}]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        utl::error FLW 985 "No room for [$inst getName] in the control box {$box}."
+      }
+    }
+    utl::info FLW 986 [format "Held %d control registers in the box {%s} over %d rows." \
+      [llength $wanted] $box [llength $rows]]
+    incr total [llength $wanted]
+  }
+  utl::info FLW 987 "Held $total control registers beside the registers they drive."
+}
+
+control_holds_place

@@ -210,6 +210,249 @@ proc top_insertion {master} {
 }
 
 # ----------------------------------------------------------------------------
+# Strip trees
+# ----------------------------------------------------------------------------
+# Built over the sinks' bounding box, one tree put its root in the notch
+# corner, 231 um from the clock pin, and ran its branches across the
+# partitions, where no row holds a buffer: a register 80 um from the pin was
+# reached over about 800 um of wire, and the arrivals at FF spread over
+# 204 ps, which caused 1,261 of the 1,311 register-to-register hold misses
+# before repair (runs/ece_top/first_pass.rst). Each strip therefore gets a
+# tree of its own from a root at its sinks' centroid, and each root is fed
+# from the clock pin by a repeated line along the rows, padded so that the
+# strips' mean arrivals meet at SS. Sinks in the channels between the
+# partitions join the strip whose root is nearest.
+set ::top_strip_cell  BUFx24_ASAP7_75t_L
+set ::top_strip_names {south west notch}
+
+# Strip of a point (dbu): south, west or notch, or "" for a channel
+proc top_strip_of {x y} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set south [expr {[$core yMin] + ($::env(TOP_SOUTH_STRIP_UM) + 1.0) * $dbu}]
+  set west  [expr {[$core xMin] + ($::env(TOP_WEST_STRIP_UM) + 1.0) * $dbu}]
+  if {$y < $south} {
+    return south
+  }
+  if {$x < $west} {
+    return west
+  }
+  if {[top_notch_rows_contain $x $y]} {
+    return notch
+  }
+  return ""
+}
+
+# The notch strip's rows are the ones east of the west strip and above the
+# south row of partitions that no partition covers from above: the rows
+# whose band holds no partition north of it.
+proc top_notch_rows_contain {x y} {
+  if {![info exists ::top_notch_band]} {
+    set block [ord::get_db_block]
+    set high  ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL" &&
+          [string match u_slice* [$inst getName]]} {
+        set box [$inst getBBox]
+        # The notch strip lies on top of the slices of the south row that
+        # have no block above them: take the highest slice top east of the
+        # core's middle.
+        if {[$box xMin] > ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2} {
+          set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+        }
+      }
+    }
+    if {$high eq ""} {
+      utl::error FLW 988 "No slice east of the core's middle to find the notch strip."
+    }
+    set ::top_notch_band [list $high [expr {$high + ($::env(TOP_NOTCH_STRIP_UM) + 1.0) * [$block getDbUnitsPerMicron]}]]
+  }
+  lassign $::top_notch_band low high
+  return [expr {$y >= $low && $y < $high}]
+}
+
+# Every clock sink of the clock net goes behind the root of its strip.
+# Returns the roots' output nets, which the tree builder is given.
+proc top_strip_roots {} {
+  set block  [ord::get_db_block]
+  set source [[$block findBTerm clk] getNet]
+  set groups [dict create]
+  set loose  {}
+  foreach iterm [$source getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set strip [top_strip_of $x $y]
+    if {$strip eq ""} {
+      lappend loose [list $x $y $iterm]
+    } else {
+      dict lappend groups $strip [list $x $y $iterm]
+    }
+  }
+  foreach strip $::top_strip_names {
+    if {![dict exists $groups $strip]} {
+      utl::error FLW 989 "No clock sink in the $strip strip."
+    }
+  }
+
+  # Centroids of the strips' own sinks, then the channel sinks by distance
+  set centers [dict create]
+  dict for {strip members} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach member $members {
+      set sx [expr {$sx + [lindex $member 0]}]
+      set sy [expr {$sy + [lindex $member 1]}]
+    }
+    dict set centers $strip [list [expr {int($sx / [llength $members])}] [expr {int($sy / [llength $members])}]]
+  }
+  foreach member $loose {
+    lassign $member x y
+    set best ""
+    set near ""
+    dict for {strip center} $centers {
+      lassign $center cx cy
+      set d [expr {abs($cx - $x) + abs($cy - $y)}]
+      if {$near eq "" || $d < $near} {
+        set near $d
+        set best $strip
+      }
+    }
+    dict lappend groups $best $member
+  }
+
+  lassign [top_free_grid] step free
+  set nets {}
+  foreach strip $::top_strip_names {
+    lassign [dict get $centers $strip] cx cy
+    lassign [top_nearest_free $free $step $cx $cy] gx gy
+    set root [top_clock_buffer clkstrip_$strip $::top_strip_cell [expr {$gx * $step}] [expr {$gy * $step}]]
+    # The tree builder skips a net whose driver is a buffer that the flow
+    # inserted for timing (CTS-0105).
+    $root setSourceType NETLIST
+    set net [top_clock_net clkstrip_${strip}_net]
+    [$root findITerm Y] connect $net
+    foreach member [dict get $groups $strip] {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$root findITerm A] connect $source
+    lappend nets clkstrip_${strip}_net
+    utl::info FLW 990 [format "Strip %s: %d clock sinks, root at (%.1f, %.1f) um." $strip \
+      [llength [dict get $groups $strip]] [expr {$gx * $step / double([$block getDbUnitsPerMicron])}] \
+      [expr {$gy * $step / double([$block getDbUnitsPerMicron])}]]
+  }
+  utl::info FLW 991 "[llength $loose] channel sinks joined the nearest strip."
+  return $nets
+}
+
+# Each strip root gets a line of top_feed_cell repeaters from the clock pin,
+# one every top_feed_step_um of path along the rows.
+proc top_strip_feed {} {
+  set block  [ord::get_db_block]
+  set port   [$block findBTerm clk]
+  set source [$port getNet]
+  lassign [top_free_grid] step free
+  lassign [$port getFirstPinLocation] found port_x port_y
+  set start  [top_nearest_free $free $step $port_x $port_y]
+  set every  [expr {max(1, int($::top_feed_step_um / $::top_feed_grid_um))}]
+  foreach strip $::top_strip_names {
+    set root [$block findInst clkstrip_$strip]
+    lassign [[$root findITerm A] getAvgXY] found root_x root_y
+    set path  [top_path $free $start [top_nearest_free $free $step $root_x $root_y]]
+    set net   $source
+    set count 0
+    for {set index 0} {$index < [llength $path]} {incr index $every} {
+      lassign [lindex $path $index] x y
+      set buffer [top_clock_buffer clkline_${strip}_$count $::top_feed_cell \
+                    [expr {$x * $step}] [expr {$y * $step}]]
+      [$buffer findITerm A] connect $net
+      set net [top_clock_net clkline_${strip}_net$count]
+      [$buffer findITerm Y] connect $net
+      incr count
+    }
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $net
+    utl::info FLW 992 [format "Strip %s root fed through %d repeaters over %.0f um." \
+      $strip $count [expr {[llength $path] * $::top_feed_grid_um}]]
+  }
+}
+
+# Mean register arrival of each strip at one corner (ps)
+proc top_strip_means {corner} {
+  set block [ord::get_db_block]
+  set sums  [dict create]
+  sta::worst_slack_cmd max
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set strip [top_strip_of $x $y]
+    if {$strip eq ""} {
+      continue
+    }
+    # Registers and lockup latches on pclk have no clk arrival.
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [top_pin_name $iterm]] vertices] 0] rise]
+    if {![dict exists $times clk $corner]} {
+      continue
+    }
+    set arrival [expr {[dict get $times clk $corner] * 1e12}]
+    if {![dict exists $sums $strip]} {
+      dict set sums $strip {0.0 0}
+    }
+    lassign [dict get $sums $strip] sum count
+    dict set sums $strip [list [expr {$sum + $arrival}] [expr {$count + 1}]]
+  }
+  set means [dict create]
+  dict for {strip value} $sums {
+    lassign $value sum count
+    dict set means $strip [expr {$sum / $count}]
+  }
+  return $means
+}
+
+# Delay cells ahead of each early strip root, until every strip's mean
+# register arrival at SS is within top_delay_ps of the latest strip's.
+proc top_strip_balance {} {
+  set corner [lindex $::env(CORNERS) 0]
+  set block  [ord::get_db_block]
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -placement
+    set means [top_strip_means $corner]
+    set late  0.0
+    dict for {strip mean} $means {
+      set late [expr {max($late, $mean)}]
+    }
+    set added 0
+    foreach strip $::top_strip_names {
+      set mean  [dict get $means $strip]
+      set count [expr {int(($late - $mean) / $::top_delay_ps)}]
+      utl::info FLW 993 [format "Strip %s, round %d: mean %.1f ps, latest %.1f ps, %d delay cells." \
+        $strip $round $mean $late $count]
+      if {$count > 0} {
+        set root [$block findInst clkstrip_$strip]
+        set net  [[$root findITerm A] getNet]
+        top_delay_ahead $net {} $count clkpad_${strip}_$round
+        incr added $count
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Partition feeds
 # ----------------------------------------------------------------------------
 # The free area is what the rows cover, on a grid of top_feed_grid_um.

@@ -1,6 +1,6 @@
 # ============================================================================
 # pre_cts.tcl
-# Top clock before the tree: gate copies, partition pins off
+# Top clock before the tree: gate copies, partition pins off, strip roots
 # ============================================================================
 
 set_wire_rc -clock -layer M5
@@ -18,3 +18,12 @@ top_partition_detach
 set gated_nets [top_gate_copies]
 detailed_placement
 set_cts_config -skip_nets $gated_nets
+
+# ----------------------------------------------------------------------------
+# Strip roots
+# ----------------------------------------------------------------------------
+# One tree for each strip, below a root at its sinks' centroid. The tree
+# builder is given the roots' nets and pclk's (TOP_CTS_ARGS); the roots'
+# lines from the clock pin follow the tree (top_post_cts.tcl).
+top_strip_roots
+detailed_placement

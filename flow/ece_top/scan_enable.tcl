@@ -52,7 +52,7 @@ proc top_enable_level {net fanout master prefix} {
       continue
     }
     set buffer [odb::dbInst_create $block $master ${prefix}_$index]
-    set branch [odb::dbNet_create $block ${prefix}_$index]
+    set branch [odb::dbNet_create $block ${prefix}_net$index]
     foreach point $group {
       set iterm [lindex $point 2]
       $iterm disconnect

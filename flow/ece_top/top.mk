@@ -57,12 +57,15 @@ ece_top-place: ece_top-floorplan
 	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(PLACE_SCRIPTS)
 
 # The top builds its clock in three parts (flow/ece_top/clock.tcl): gate
-# copies beside their registers, one tree for the registers and the copies
-# with no insertion delay, and a line of its own to each partition. The
-# setup repair after the tree takes the worst tenth of the failing
-# endpoints, because the rest are port paths that follow the tree's skew
-# and a full pass took over 40 minutes without moving them.
-TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+# copies beside their registers, one tree for each strip's registers and
+# copies with no insertion delay, below a root that a line from the clock
+# pin feeds, and a line of its own to each partition. The tree builder is
+# given the strip roots' nets and pclk's, so that it builds nothing above
+# the roots. The setup repair after the tree takes the worst tenth of the
+# failing endpoints, because the rest are port paths that follow the tree's
+# skew and a full pass took over 40 minutes without moving them.
+TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+                -clk_nets {clkstrip_south_net clkstrip_west_net clkstrip_notch_net pclk}
 
 # The top's stages run on 12 threads, a fixed count of their own, because
 # its detailed route is the longest step of the build.
@@ -134,6 +137,18 @@ ece_top-eco: ece_top-route
 	   fi' \
 	  $(BUILD)/ece_top/route/stamp $(TOP_VIEWS) $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(ECO_SCRIPTS)
 
+# The clock report of the Makefile is written for the partitions' rules,
+# which make expands twice; in a rule of its own it gave its shell loop the
+# process number for a corner, and the first routed top's final stage
+# stopped there. The top's final stage runs this copy.
+top_clock_report = source $(BUILD)/ece_top/$(1)/objects/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts && \
+         for corner in slow fast; do \
+           REPORT_ODB=$(2) REPORT_SDC=$(call setting,ece_top,SDC_FILE) REPORT_CORNER=$$corner \
+           REPORT_SPEF=$(BUILD)/ece_top/$(1)/$$corner.spef \
+           openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/report_clock.tcl \
+             > $(BUILD)/ece_top/$(1)/clock_$$corner.rpt 2>&1; \
+         done
+
 # The partitions' layouts go into the top's GDS in place of their abstracts.
 TOP_PARTITION_GDS := $(BUILD)/ece_slice/final/final.gds $(BUILD)/ece_xor/final/final.gds
 
@@ -149,7 +164,7 @@ ece_top-final: ece_top-eco
 	   cp $(BUILD)/ece_top/final/6_final.spef $(BUILD)/ece_top/final/slow.spef && \
 	   cp $(BUILD)/ece_top/final/6_final.spef $(BUILD)/ece_top/final/fast.spef && \
 	   $(call timing,ece_top,final,$(BUILD)/ece_top/final/final.odb,extracted) && \
-	   $(call clock_report,ece_top,final,$(BUILD)/ece_top/final/final.odb) && \
+	   $(call top_clock_report,final,$(BUILD)/ece_top/final/final.odb) && \
 	   $(call image,ece_top,final,$(BUILD)/ece_top/final/final.odb)' \
 	  $(BUILD)/ece_top/eco/stamp $(TOP_VIEWS) $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(FINAL_SCRIPTS)
 

@@ -1,16 +1,27 @@
 # ============================================================================
 # top_post_cts.tcl
-# Top clock tree hook: partition feeds, port budgets and repair
+# Top clock tree hook: strip and partition feeds, port budgets and repair
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Strip roots
+# ----------------------------------------------------------------------------
+# Each strip's root gets its line from the clock pin, and the early strips
+# are padded to the latest strip's mean register arrival at SS.
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+source $::env(TOP_FLOW_DIR)/clock.tcl
+top_strip_feed
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
+top_strip_balance
+read_sdc $::env(BLOCK_SDC)
 
 # ----------------------------------------------------------------------------
 # Partition clock
 # ----------------------------------------------------------------------------
 # Each partition pin gets its line from the clock pin, legalized with the
 # tree, and is then padded against the mean register arrival.
-set ::clock_tree_built 1
-set_wire_rc -clock -layer M5
-source $::env(TOP_FLOW_DIR)/clock.tcl
 top_partition_feed
 detailed_placement
 read_sdc $::env(BLOCK_SDC)
