@@ -709,6 +709,25 @@ proc top_port_registers {} {
     array unset ::top_port_seen
     top_port_walk [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}] 0
   }
+
+  # Registers that capture from the XOR partition's outputs, the delta
+  # stages above all, are moved like input port registers. The nets across
+  # the partition's edge take no hold buffer, so their hold comes from the
+  # clock alone: on one tree, the delta stages were clocked 29 to 111 ps
+  # after u_xor launched at FF and 539 endpoints missed hold by up to
+  # 72 ps after repair (runs/ece_top/first_pass.rst). The partition's clock
+  # pin is balanced to the mean register arrival, so the target offset
+  # holds against its launch too.
+  set xor [[ord::get_db_block] findInst u_xor]
+  if {$xor eq "NULL"} {
+    utl::error FLW 994 "No instance u_xor."
+  }
+  foreach iterm [$xor getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      array unset ::top_port_seen
+      top_port_walk [$iterm getNet] in 0
+    }
+  }
   return [array get ::top_port_found]
 }
 
