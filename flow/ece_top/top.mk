@@ -64,7 +64,17 @@ ece_top-place: ece_top-floorplan
 # the roots. The setup repair after the tree takes the worst tenth of the
 # failing endpoints, because the rest are port paths that follow the tree's
 # skew and a full pass took over 40 minutes without moving them.
-TOP_CTS_ARGS := -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+# The buffers are named, one family in LVT, with one every 60 um as on the
+# feed lines, and the clusters are kept to 12 sinks within 30 um: on the
+# previous placement, that took the spread of register arrivals at FF from
+# 96 to 78 ps in the south strip and from 53 to 41 ps in the west strip
+# (98 against 91 ps in the notch strip), where the default clusters and
+# repeaters added after balancing had left repeater nets of 11 to 21
+# leaves over up to 109 um.
+TOP_CTS_ARGS := -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+                -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+                -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 60 \
+                -repair_clock_nets -no_insertion_delay \
                 -clk_nets {clkstrip_south_net clkstrip_west_net clkstrip_notch_net pclk}
 
 # The top's stages run on 12 threads, a fixed count of their own, because
