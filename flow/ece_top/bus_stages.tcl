@@ -280,7 +280,7 @@ proc control_holds_place {} {
     }
     set rows [lsort -integer -index 0 $rows]
     if {[llength $rows] == 0} {
-      utl::error FLW 983 "No row in the control box {$box}."
+      utl::error FLW 944 "No row in the control box {$box}."
     }
 
     set wanted {}
@@ -298,7 +298,7 @@ proc control_holds_place {} {
       }
     }
     if {[llength $wanted] == 0} {
-      utl::error FLW 984 "No control register matches {$patterns}."
+      utl::error FLW 945 "No control register matches {$patterns}."
     }
 
     # Registers go round the rows in name order, so that the bits of one
@@ -322,7 +322,7 @@ proc control_holds_place {} {
         }
       }
       if {!$placed} {
-        utl::error FLW 985 "No room for [$inst getName] in the control box {$box}."
+        utl::error FLW 946 "No room for [$inst getName] in the control box {$box}."
       }
     }
     utl::info FLW 986 [format "Held %d control registers in the box {%s} over %d rows." \
