@@ -1,6 +1,7 @@
 # ============================================================================
 # rows.tcl
-# Cells off the rows brought to the nearest row before each legalization
+# Cells off the rows brought to the nearest row before each legalization,
+# and setup repair kept off the partitions' nets
 # ============================================================================
 #
 # The top has rows only in its strips: none over a partition, in the
@@ -96,5 +97,29 @@ if {[info commands ::ece_detailed_placement_base] eq ""} {
   proc ::detailed_placement {args} {
     top_snap_to_rows
     ::ece_detailed_placement_base {*}$args
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup repair beside the partitions' nets
+# ----------------------------------------------------------------------------
+# The nets across a partition's edge are marked dont_touch
+# (partition_nets.tcl), but the resizer's pin swap does not check the net:
+# on an AND3 with two inputs from u_xor it took ctl_valid[3] off its pin and
+# stopped the placement stage (ODB-0372). The flow's switches for these
+# moves do not reach the placement stage, so every setup repair in a session
+# that legalizes the top leaves out pin swaps, and with them the other moves
+# that take a load off its net: gate clones and buffer removal.
+if {[info commands ::ece_repair_timing_base] eq ""} {
+  rename ::repair_timing ::ece_repair_timing_base
+  proc ::repair_timing {args} {
+    if {[lsearch -exact $args -setup] >= 0} {
+      foreach flag {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal} {
+        if {[lsearch -exact $args $flag] < 0} {
+          lappend args $flag
+        }
+      }
+    }
+    uplevel 1 [list ::ece_repair_timing_base {*}$args]
   }
 }

@@ -44,18 +44,10 @@ ece_top-floorplan: ece_top-synth
 	  $(BUILD)/ece_top/synth/stamp $(TOP_VIEWS) \
 	  $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(FLOORPLAN_SCRIPTS)
 
-# A setup repair move took a gate's pin off a net across a partition's
-# edge, which the top marks dont_touch, and stopped the placement stage
-# (ODB-0372 on ctl_valid[3]); it did so with buffer removal off as well.
-# The moves that take a load off its net without checking the net, pin
-# swaps and gate clones, and buffer removal, are left out of the top's
-# repairs.
-TOP_REPAIR_SKIPS := SKIP_BUFFER_REMOVAL=1 SKIP_PIN_SWAP=1 SKIP_GATE_CLONING=1
-
 ece_top-place: ece_top-floorplan
 	@$(STAGE) $(BUILD)/ece_top/place \
 	  'cp $(BUILD)/ece_top/floorplan/2_floorplan.odb $(BUILD)/ece_top/floorplan/2_floorplan.sdc $(BUILD)/ece_top/place/ && \
-	   $(call orfs,ece_top,place) $(TOP_REPAIR_SKIPS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	   $(call orfs,ece_top,place) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
 	     do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	   $(call top_check,place,$(BUILD)/ece_top/place/3_place.odb) && \
 	   $(call check_names,ece_top,bist,$(BUILD)/ece_top/place/3_place.odb) && \
@@ -92,7 +84,7 @@ ece_top-%: NUM_CORES = 12
 ece_top-cts: ece_top-place
 	@$(STAGE) $(BUILD)/ece_top/cts \
 	  'cp $(BUILD)/ece_top/place/3_place.odb $(BUILD)/ece_top/place/3_place.sdc $(BUILD)/ece_top/cts/ && \
-	   $(call orfs,ece_top,cts) $(TOP_REPAIR_SKIPS) PRE_CTS_TCL=flow/ece_top/pre_cts.tcl POST_CTS_TCL=flow/scripts/top_post_cts.tcl \
+	   $(call orfs,ece_top,cts) PRE_CTS_TCL=flow/ece_top/pre_cts.tcl POST_CTS_TCL=flow/scripts/top_post_cts.tcl \
 	     CTS_ARGS="$(TOP_CTS_ARGS)" TNS_END_PERCENT=10 do-4_1_cts do-4_cts && \
 	   $(call top_check,cts,$(BUILD)/ece_top/cts/4_cts.odb) && \
 	   $(call timing,ece_top,cts,$(BUILD)/ece_top/cts/4_cts.odb,placement)' \
