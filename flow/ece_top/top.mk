@@ -116,15 +116,18 @@ ece_top-grt: ece_top-cts
 	  flow/scripts/top_global_route.tcl
 
 # The router's first pass over the top took about 25 minutes, most of it in
-# the congested flush FIFO area, so the top's detailed route stops after
-# three passes and leaves what remains to the sign-off run. The platform has
+# the congested flush FIFO area. The strip tree build's global route ended
+# with an overflow of 25,699, most of it on M6 and M4 along the channel row
+# under u_xor and u_slice0, so its detailed route stops after two passes and
+# leaves what remains to the sign-off run: the build is for the checks that
+# read a routed top, not for its routing. The platform has
 # no antenna diode cell, and each round of the flow's antenna repair after
 # detailed routing would route the whole top again, so the antennas are
 # judged by the sign-off run alone.
 ece_top-route: ece_top-grt
 	@$(STAGE) $(BUILD)/ece_top/route \
 	  'cp $(BUILD)/ece_top/grt/5_1_grt.odb $(BUILD)/ece_top/grt/5_1_grt.sdc $(BUILD)/ece_top/route/ && \
-	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(BUILD)/ece_top/grt/stamp $(TOP_VIEWS) $(TOP_CONFIG) $(ROUTE_SCRIPTS)
 
 # The ECO round ends in a detailed route of every changed net, which on the
