@@ -123,7 +123,8 @@ slices=$(grep -Ec '^\s*ece_slice\s+u_slice[0-3]\s*\(' "$work/ece_top.v")
 # ----------------------------------------------------------------------------
 # The kit models its flip-flops, latches and clock gates with UDP tables,
 # which Verilator does not read. They are replaced by zero-delay models with
-# the kit's pins, and the clock gate by the project's own ICGx2 model.
+# the kit's pins, and the clock gates by the project's own ICGx2 model and
+# copies of it for the other drives.
 models=$work/sequential_cells.v
 {
   for drive in 1 2 3 4; do
@@ -141,6 +142,13 @@ models=$work/sequential_cells.v
     printf '  always @(CLK or D) if (CLK) Q <= D;\nendmodule\n'
     printf 'module DLLx%d_ASAP7_75t_R (output reg Q, input D, CLK);\n' "$drive"
     printf '  always @(CLK or D) if (!CLK) Q <= D;\nendmodule\n'
+  done
+  # The top's gate copies are ICGx4; every other drive of the kit's gate
+  # takes the ICGx2 model's behaviour.
+  for drive in 1 3 4 5; do
+    printf 'module ICGx%d_ASAP7_75t_R (input CLK, ENA, SE, output GCLK);\n' "$drive"
+    printf '  reg enable_latched;\n  always @(CLK or ENA or SE) if (!CLK) enable_latched = ENA | SE;\n'
+    printf '  assign GCLK = CLK & enable_latched;\nendmodule\n'
   done
   printf 'module DFFHQx4_ASAP7_75t_R (output reg Q, input D, CLK);\n'
   printf '  always @(posedge CLK) Q <= D;\nendmodule\n'

@@ -254,10 +254,12 @@ with open(design_json) as handle:
     defined.update(json.load(handle)["modules"].keys())
 
 sim_files = list(cell_files)
-for name in netlists:
+# The netlists of the levels may share a file name (final.v), so each copy
+# is numbered.
+for index, name in enumerate(netlists):
     with open(name, errors="replace") as handle:
         text = handle.read()
-    copy = os.path.join(args.work, "rvt_" + os.path.basename(name))
+    copy = os.path.join(args.work, "rvt_%d_%s" % (index, os.path.basename(name)))
     with open(copy, "w") as handle:
         handle.write(VT_SUFFIX.sub("_ASAP7_75t_R", text))
     sim_files.append(copy)

@@ -97,3 +97,70 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and the scan_out gates are inserted after floorplan"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs of the interface
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["cpl_data[17]", "cpl_data[18]", "cpl_data[19]", "cpl_data[20]", "cpl_data[21]",
+          "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]", "cpl_data[26]",
+          "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]"]
+reason = "completion bits 31:17 are zero (interface, section 2.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["fl_addr[0]", "fl_addr[1]", "fl_addr[2]", "fl_addr[3]", "fl_addr[4]",
+          "ld_req_addr[0]", "ld_req_addr[1]", "ld_req_addr[2]", "ld_req_addr[3]", "ld_req_addr[4]"]
+reason = "beat and record addresses are 32-byte aligned: PARITY_BASE 4 KiB, RECORD_BASE 32 bytes, one 32-byte beat each (interface, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ing_desc[22]", "ing_desc[23]"]
+reason = "descriptor bits 23:22 are reserved and ignored (interface, section 2.1)"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+# The only crossings are the APB register crossing and the reset
+# synchronizers (specification, section 2.1). The APB side holds its
+# request, address, write flag and data steady while its request phase
+# crosses; the core side holds its response while its acknowledge phase
+# crosses back (rtl/ece_csr.sv).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.u_apb.request", "u_csr.u_regs.acknowledge"]
+reason = "request and acknowledge phases of the APB register handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+reason = "core reset pin into its two-stage synchronizer (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage1"]
+reason = "APB reset pin into its two-stage synchronizer (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_apb_reset_sync.stage2"]
+reason = "the APB domain's reset state into the core domain's synchronizer, which ends a core-side access on an APB reset (specification, section 2.4)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset_sync.stage2"]
+to     = ["u_core_reset_pclk_sync.stage1"]
+reason = "the core domain's reset state into the APB domain's synchronizer, so that APB accesses during a core reset end with an error (specification, section 2.3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_apb.request_addr", "u_csr.u_apb.request_write", "u_csr.u_apb.request_wdata"]
+reason = "held by the APB side from before its request phase changes until the acknowledge returns; sampled by the core side after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_csr.u_regs.response_data", "u_csr.u_regs.response_error"]
+reason = "held by the core side from before its acknowledge phase changes until the next request; sampled by the APB side after the synchronized acknowledge"
