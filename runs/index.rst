@@ -90,6 +90,17 @@ ece_top     that placement, tree         -574.8    -467,383 -81.2      n/a      
 ece_top     that tree, global route      -641.7    -643,275 -168.2     7,646    n/a   7,476        ``ece_top/first_pass.rst``
 ece_top     routed (three passes),       -673.2    n/a      -189.6     n/a      29178 not read     ``ece_top/first_pass.rst``
             GDS, sign-off run 1
+ece_top     strip trees, control holds,  -434.0    -76,211  -2.1       n/a      n/a   6,007        ``ece_top/second_pass.rst``
+            placement
+ece_top     that placement, tree         -484.2    -192,895 -10.4      n/a      n/a   7,235        ``ece_top/second_pass.rst``
+ece_top     that tree, global route      -697.0    -363,561 -122.0     25,699   n/a   7,367        ``ece_top/second_pass.rst``
+ece_top     routed (two passes), GDS,    -585.7    n/a      -57.6      n/a      45503 7,367        ``ece_top/second_pass.rst``
+            sign-off run 2
+ece_top     no merge or reset holds,     -335.6    -8,008   not read   n/a      n/a   5,995        ``ece_top/second_pass.rst``
+            placement (trial)
+ece_top     control box at the strip's   -406.5    -50,235  not read   60,597   n/a   not read     ``ece_top/second_pass.rst``
+            foot, placement and scratch
+            global route (trial)
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -198,8 +198,21 @@ if level == "ece_top":
                     found.append(f"pin {bterm.getName()}")
     for net in block.getNets():
         shapes = []
-        if net.getWire() is not None:
-            shapes += [box for box in net.getWire().getGeometry(False) if not box.isVia()]
+        # A routed net's wire is read point by point: every point of a
+        # segment below the limit that lies in the quarter is a finding.
+        if net.getWire() is not None and net.getSigType() not in ("POWER", "GROUND"):
+            decoder = odb.dbWireDecoder()
+            decoder.begin(net.getWire())
+            opcode = decoder.next()
+            while opcode != odb.dbWireDecoder.END_DECODE:
+                if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                    point = decoder.getPoint()
+                    x, y = um(point[0]), um(point[1])
+                    layer = decoder.getLayer().getName()
+                    if level_of(layer) <= level_of(KEEPOUT_TOP_LAYER) and x > half_w and y > half_h:
+                        found.append(f"{net.getName()} on {layer}")
+                        break
+                opcode = decoder.next()
         for swire in net.getSWires():
             shapes += [box for box in swire.getWires() if not box.isVia()]
         for box in shapes:

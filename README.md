@@ -26,19 +26,22 @@ three: hold at its input registers (-8.9 ps at FF), the slew limit on one
 net of 91 loads, and one output register 1.4 ps past the port skew limit
 (runs/ece_xor/freeze.rst).
 
-The top is routed to GDS for the first time (runs/ece_top/first_pass.rst),
-but not clean: its global route overflows in the flush FIFO's lanes of the
-south strip, where the tree's hold buffers went, and its detailed route
-stops after three passes with 29,178 markers, 26,422 of them there. The
-top's first whole sign-off run ends SIGNOFF FAIL on stale pending rows
-(since removed) and is open on setup (-673.2 ps at SS), hold (-189.6 ps at
-FF), port skew, slew, routing, LVS shorts and DRC. Every check that reads
-its final netlist could not run, because the scan enable tree names a
-buffer and its net alike. The top's ECO round is left out until it routes
-clean, and flat timing and the scan shift, four-state and BIST runs have
-not been made on the routed top. The gate-level BIST count (5,126 cycles,
-all 33 macros pass) and the four-state run passed on the top's synthesized
-netlist with both partitions' final netlists.
+The top is routed to GDS (runs/ece_top/second_pass.rst), with one register
+tree a strip, but not clean. Its sequencer and ingress control, held in the
+west strip for setup, sent their buses across the partitions, where the top
+has no horizontal layer: the global route overflows by 25,699 there, and the
+detailed route, cut to two passes for this build, stops at 45,503 markers.
+The top's second whole sign-off run ran every check, the netlist checks
+included, and is open on setup (-585.7 ps at SS), hold (-57.6 ps at FF,
+-189.6 ps in run 1), port skew (89.0 ps), slew, static drop (3.1% against
+2.5%), routing, LVS shorts and DRC, and on one crossing: a top scan chain
+leaves a synchronizer's first stage for its lockup latch. On the routed
+top's netlist with both partitions' final netlists, the gate-level BIST
+count (5,126 cycles, all 33 macros pass) and the four-state run (0 unknown
+control outputs) pass; flat timing misses setup by 900.8 ps and hold by
+70.3 ps; the scan shift run passes the top's four chains but does not trace
+the 20 partition chains through the top, a listed miss whose cause was not
+found. The top's ECO round is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -47,14 +50,14 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -673.2 ps setup at SS and -189.6 ps hold at FF, routed with 29,178 router markers | sign-off runs of the frozen builds; top sign-off run 1 (runs/ece_top/first_pass.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -585.7 ps setup at SS and -57.6 ps hold at FF, routed with 45,503 router markers; flat -900.8 ps setup, -70.3 ps hold | sign-off runs of the frozen builds; top sign-off run 2 and flat timing (runs/ece_top/second_pass.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
 | Utilization at RTL freeze | slice 52%, XOR partition 46% | 52.0% and 45.9% at floorplan | runs/freeze.rst |
 | Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
-| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 1.7% (placement before freeze) | final databases |
-| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top not run | sign-off ir |
+| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 3.8% (routed, run 2) | final databases (runs/ece_top/second_pass.rst) |
+| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 2.64% VDD, 3.14% VSS, over the limit | sign-off ir; top sign-off run 2 (runs/ece_top/second_pass.rst) |
 | Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1873/1874/1873/1874 | final databases, top placement |
 | Cells | about 114,000 (estimate) | synthesized: slice 9,270, XOR partition 22,892, top 24,651 of its own; 84,623 in all | synthesis at freeze |
 
