@@ -228,31 +228,25 @@ xor_inputs_place
 # ----------------------------------------------------------------------------
 # Control registers
 # ----------------------------------------------------------------------------
-# Left free, placement pulled the sequencer and the ingress control
-# registers to the load port's merge entries in the south strip's west end,
-# 200 to 450 um from the ingress, completion and descriptor registers that
-# they enable in the west strip, and the load request issue registers to the
-# south strip under u_slice3, 200 um below the load request port. Seven
-# startpoints there held 92% of the negative slack after global route
-# (runs/ece_top/first_pass.rst). Each group is therefore held in a box
-# beside the registers it drives, spread over the box's rows at a share of
-# each row's width, so that its logic finds room between them; the
+# Left free, placement pulled the load request issue registers to the south
+# strip under u_slice3, 200 um below the load request port
+# (runs/ece_top/first_pass.rst). They are therefore held in a box in the
+# notch strip beside that port, spread over the box's rows at a share of
+# each row's width, so that their logic finds room between them; the
 # registers are released after global placement like the others.
+#
+# The sequencer and ingress control registers are left free. Held in the
+# west strip beside the ingress registers, their buses to u_xor, the slices
+# and the flush arbiter crossed the partitions, where the top has no
+# horizontal layer, and the global route overflowed by 25,699
+# (runs/ece_top/second_pass.rst).
 #
 # Register patterns, box (x1 x2 y1 y2, um) and the share of a row's width.
 set ::control_holds {
-  {u_sequencer.* u_ingress.head_valid* u_ingress.spare_valid*
-   u_ingress.chunk_open* u_ingress.beat_count* u_ingress.head_beat*
-   u_ingress.spare_beat* u_ingress.in_valid* u_ingress.in_pass*
-   u_load_port.merge_count* u_load_port.merge_read* u_load_port.merge_write*
-   u_load_port.pending_beat* u_load_port.pop_q*}
-  {0 19 366 402} 0.45
   {u_load_port.queue_* u_load_port.request_step* u_load_port.pending_slot*
    u_load_port.pending_kind* u_load_port.pending_read* u_load_port.pending_write*
    u_load_port.outstanding_count* u_load_port.credit*}
   {360 440 226 237} 0.35
-  {u_core_reset_sync.*}
-  {2 19 42 46} 0.5
 }
 
 proc control_holds_place {} {

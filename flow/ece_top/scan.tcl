@@ -193,12 +193,71 @@ proc top_scan_unstitch {} {
   }
 }
 
+# A synchronizer's first stage must feed its second stage alone, so the
+# second stage is taken out of its place in the chains and put straight
+# after the first.
+proc scan_pair_synchronizers {chains pattern} {
+  set stage2 [dict create]
+  foreach chain $chains {
+    foreach inst $chain {
+      dict set stage2 [$inst getName] $inst
+    }
+  }
+  set firsts {}
+  foreach chain $chains {
+    foreach inst $chain {
+      if {[string match $pattern [$inst getName]]} {
+        lappend firsts $inst
+      }
+    }
+  }
+  foreach first $firsts {
+    set name [string map {stage1 stage2} [$first getName]]
+    if {![dict exists $stage2 $name]} {
+      utl::error FLW 995 "No second stage $name on a chain for [$first getName]."
+    }
+    set second [dict get $stage2 $name]
+    set paired {}
+    foreach chain $chains {
+      set index [lsearch -exact $chain $second]
+      if {$index >= 0} {
+        set chain [lreplace $chain $index $index]
+      }
+      set index [lsearch -exact $chain $first]
+      if {$index >= 0} {
+        set chain [linsert $chain [expr {$index + 1}] $second]
+      }
+      lappend paired $chain
+    }
+    set chains $paired
+  }
+  foreach chain $chains {
+    for {set index 0} {$index < [llength $chain]} {incr index} {
+      set inst [lindex $chain $index]
+      if {![string match $pattern [$inst getName]]} {
+        continue
+      }
+      set next [lindex $chain [expr {$index + 1}]]
+      if {$index == 0 || $next eq "" \
+            || [$next getName] ne [string map {stage1 stage2} [$inst getName]]} {
+        utl::error FLW 996 "Synchronizer stage [$inst getName] is not followed by its second stage."
+      }
+    }
+  }
+  return $chains
+}
+
 proc top_scan_stitch {} {
   top_scan_unstitch
   set block   [ord::get_db_block]
   set count   $::env(SCAN_CHAINS)
   set band    [ord::microns_to_dbu 5.0]
   set chains  [top_scan_chains $count $band]
+  set kept    {}
+  foreach chain $chains {
+    lappend kept [scan_keep_off_ends $chain $::env(SCAN_END_EXCLUDE)]
+  }
+  set chains  [scan_pair_synchronizers $kept $::env(SCAN_END_EXCLUDE)]
   set scan_en [scan_port_net $block scan_en]
   set gate    [[ord::get_db] findMaster $::scan_gate_master]
   set report  [open $::env(REPORTS_DIR)/scan_chains.rpt w]
@@ -206,7 +265,7 @@ proc top_scan_stitch {} {
 
   set lengths {}
   for {set k 0} {$k < $count} {incr k} {
-    set chain    [scan_keep_off_ends [lindex $chains $k] $::env(SCAN_END_EXCLUDE)]
+    set chain    [lindex $chains $k]
     set previous [scan_input_net $block "scan_in\[$k\]"]
     set domain   ""
     set latches  0
