@@ -231,6 +231,25 @@ proc scan_pair_synchronizers {chains pattern} {
     }
     set chains $paired
   }
+
+  # A chain that opens with a pair starts with its first flop outside one.
+  set inward {}
+  foreach chain $chains {
+    if {[string match $pattern [[lindex $chain 0] getName]]} {
+      for {set index 0} {$index < [llength $chain]} {incr index 2} {
+        if {![string match $pattern [[lindex $chain $index] getName]]} {
+          break
+        }
+      }
+      if {$index < [llength $chain]} {
+        set single [lindex $chain $index]
+        set chain  [linsert [lreplace $chain $index $index] 0 $single]
+      }
+    }
+    lappend inward $chain
+  }
+  set chains $inward
+
   foreach chain $chains {
     for {set index 0} {$index < [llength $chain]} {incr index} {
       set inst [lindex $chain $index]
