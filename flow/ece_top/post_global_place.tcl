@@ -1,6 +1,6 @@
 # ============================================================================
 # post_global_place.tcl
-# Port registers released and top chains stitched
+# Port registers released, reset branches and top chains stitched
 # ============================================================================
 
 # Legalization may move the port registers onto free sites from here on.
@@ -13,6 +13,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 924 "Released $released port registers for legalization."
 
+source $::env(TOP_FLOW_DIR)/reset_branches.tcl
 source $::env(TOP_FLOW_DIR)/partition_nets.tcl
 
 source $::env(TOP_FLOW_DIR)/scan.tcl

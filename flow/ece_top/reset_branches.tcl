@@ -1,0 +1,173 @@
+# ============================================================================
+# reset_branches.tcl
+# Own reset branches for the ports and partitions
+# ============================================================================
+#
+# The core reset synchronizer drives about 2,600 loads over the whole L, and
+# repair builds one tree of them. Its worst branches ran through 20
+# repeaters to cpl_valid (-730 ps at the output budget) and to the slices'
+# rst_n (-586 ps) in run 2 (runs/ece_top/second_pass.rst). Each port gate
+# and each partition's rst_n pin therefore gets a copy of the reset mux,
+# and of the inverters behind it, placed beside that pin, so that only the
+# synchronizer's own output runs the distance. The copies compute the same
+# function from the same inputs.
+
+set ::reset_branch_source {u_core_reset_sync.stage2$_DFF_P_}
+set ::reset_branch_ports  {ing_ready cpl_valid ld_ready fl_valid ld_req_valid}
+set ::reset_branch_pin    rst_n
+set ::reset_branch_invert INVx2_ASAP7_75t_R
+
+proc reset_branch_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# Inversions from the root net to a pin's net through buffers and
+# inverters, or -1 where another gate lies between.
+proc reset_branch_trace {net root} {
+  set inversions 0
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq $root} {
+      return $inversions
+    }
+    set driver [reset_branch_driver $net]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+      set inversions [expr {1 - $inversions}]
+    } else {
+      return -1
+    }
+  }
+  return -1
+}
+
+# Buffers and inverters left without a load go, back up the old branch.
+proc reset_branch_sweep {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        return
+      }
+    }
+    set driver [reset_branch_driver $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return
+    }
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+proc reset_branch_place {inst iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc reset_branches_split {} {
+  set block  [ord::get_db_block]
+  set source [$block findInst $::reset_branch_source]
+  if {$source eq "NULL"} {
+    utl::error FLW 997 "No reset synchronizer $::reset_branch_source."
+  }
+
+  # The mux behind the synchronizer, its one combinational load
+  set mux "NULL"
+  foreach iterm [[[$source findITerm QN] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ni {SI D}} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq "NULL"} {
+    utl::error FLW 997 "No reset mux behind $::reset_branch_source."
+  }
+  set root ""
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set root [$iterm getNet]
+    }
+  }
+
+  # Port gates and partition pins on the reset
+  set targets {}
+  foreach port $::reset_branch_ports {
+    set net    [[$block findBTerm $port] getNet]
+    set driver [reset_branch_driver $net]
+    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+      set driver [reset_branch_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "NULL"} {
+      utl::error FLW 997 "No gate drives $port."
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        set inversions [reset_branch_trace [$iterm getNet] $root]
+        if {$inversions >= 0} {
+          lappend targets $iterm $inversions
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set iterm [$inst findITerm $::reset_branch_pin]
+      set inversions [reset_branch_trace [$iterm getNet] $root]
+      if {$inversions < 0} {
+        utl::error FLW 997 "[$inst getName]/$::reset_branch_pin is not on the core reset."
+      }
+      lappend targets $iterm $inversions
+    }
+  }
+  if {[llength $targets] < 2 * [llength $::reset_branch_ports]} {
+    utl::error FLW 997 "Only [expr {[llength $targets] / 2}] reset branch targets found."
+  }
+
+  # One mux copy a target, with an inverter where the original has one
+  set invert [[ord::get_db] findMaster $::reset_branch_invert]
+  set index  0
+  foreach {target inversions} $targets {
+    set copy [odb::dbInst_create $block [$mux getMaster] "reset_branch_$index"]
+    foreach iterm [$mux getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set net [odb::dbNet_create $block "reset_branch_${index}_net"]
+    foreach iterm [$copy getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        $iterm connect $net
+      }
+    }
+    reset_branch_place $copy $target
+    if {$inversions} {
+      set inverter [odb::dbInst_create $block $invert "reset_branch_${index}_invert"]
+      [$inverter findITerm A] connect $net
+      set net [odb::dbNet_create $block "reset_branch_${index}_invert_net"]
+      [$inverter findITerm Y] connect $net
+      reset_branch_place $inverter $target
+    }
+    set old [$target getNet]
+    $target disconnect
+    $target connect $net
+    reset_branch_sweep $old
+    incr index
+  }
+  utl::info FLW 998 "Gave $index port gates and partition pins their own reset branch."
+}
+
+reset_branches_split
