@@ -117,9 +117,31 @@ for name, cell in cells.items():
 
 # An AND gate with scan_en or test_mode on its other input passes the chain
 # in shift mode (a scan output gated off in functional mode).
+# A partition's output gates take scan_en from the top's enable tree, so
+# every net that buffers or an even number of inverters drive from the port
+# counts as the enable too.
 enables = set(ports[args.scan_en]["bits"])
 if args.test_mode in ports:
     enables.update(ports[args.test_mode]["bits"])
+queue = [(bit, 0) for bit in enables if isinstance(bit, int)]
+seen  = set(queue)
+while queue:
+    net, inversion = queue.pop()
+    for name, pin in loads.get(net, []):
+        kind = base_type(cells[name]["type"])
+        if pin != "A":
+            continue
+        if BUFFER.match(kind):
+            step = (cells[name]["connections"]["Y"][0], inversion)
+        elif INVERTER.match(kind):
+            step = (cells[name]["connections"]["Y"][0], inversion ^ 1)
+        else:
+            continue
+        if step not in seen:
+            seen.add(step)
+            queue.append(step)
+            if step[1] == 0:
+                enables.add(step[0])
 
 output_bit = {}
 for index, bit in enumerate(ports[args.scan_out]["bits"]):
