@@ -63,11 +63,11 @@ for block in ece_slice ece_xor; do
 done
 make check-floorplan-cases
 scripts/xprop_sim.py --work build/xprop/rtl
-scripts/scan_shift_sim.py tests/scan/scan_demo.v --top scan_demo --work build/scan/demo
+scripts/scan_shift_sim.py tests/cases/scan/two_chains.v --top two_chains --work build/scan/two_chains
 
 # The scan and SLVT checks must fail on their bad inputs. Their own failing
 # lines go to a log, so that the last count printed is this script's.
-! scripts/scan_shift_sim.py tests/scan/scan_demo_broken.v --top scan_demo --work build/scan/demo_broken \
+! scripts/scan_shift_sim.py tests/cases/scan/two_chains_broken.v --top two_chains --work build/scan/two_chains_broken \
   > $log/scan_broken.log 2>&1
 ! scripts/slvt_share.py tests/cases/slvt/slvt_heavy.v > $log/slvt_heavy.log 2>&1
 echo "scan and SLVT checks failed on their bad inputs, as they must"
@@ -75,6 +75,6 @@ echo "scan and SLVT checks failed on their bad inputs, as they must"
 # Every step above stops the script on failure, so reaching here means all
 # 21 steps passed: lock, three design checks, bench, coverage, mutants,
 # placement, top synthesis, three early runs, the flat timing cases, two
-# floorplan checks, the floorplan cases, the four-state run, the scan demo
+# floorplan checks, the floorplan cases, the four-state run, the scan case
 # and the two bad inputs.
 echo "ci: 21 passed, 0 failed"

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# make_scan_demo.py
+# make_two_chains.py
 # Writes the small scan test netlists
 # ============================================================================
 
 # Chain 0 holds 21 flops on clk with one inverter inside, so it shifts
-# without inversion. Chain 1 holds 12 flops on clk, a lockup latch and 10
+# without inversion, and ends in an AND gate whose enable comes through a
+# buffer from scan_en, as a partition's scan output does behind the top's
+# enable tree. Chain 1 holds 12 flops on clk, a lockup latch and 10
 # flops on a gated pclk, and ends in an inverter, so it inverts. The broken
 # netlist takes the scan input of one flop of chain 0 from its functional
 # data instead of the flop before it.
@@ -48,8 +50,9 @@ def netlist(broken):
             wires.append("chain0_inv")
             cell("INVx1_ASAP7_75t_R", "chain0_scan_inv", [("A", out_net), ("Y", "chain0_inv")])
             scan_net = "chain0_inv"
-    wires.append("chain0_tail")
-    cell("BUFx2_ASAP7_75t_L", "chain0_scan_buf", [("A", scan_net), ("Y", "chain0_tail")])
+    wires += ["chain0_tail", "scan_en_tree"]
+    cell("BUFx2_ASAP7_75t_L", "scan_en_buf", [("A", "scan_en"), ("Y", "scan_en_tree")])
+    cell("AND2x2_ASAP7_75t_R", "chain0_out_gate", [("A", scan_net), ("B", "scan_en_tree"), ("Y", "chain0_tail")])
 
     # ------------------------------------------------------------------------
     # Chain 1
@@ -79,12 +82,12 @@ def netlist(broken):
     # Module
     # ------------------------------------------------------------------------
     lines.append("// " + "=" * 76)
-    lines.append("// %s" % ("scan_demo_broken.v" if broken else "scan_demo.v"))
-    lines.append("// %s" % ("Scan test netlist with one misconnected scan input" if broken
-                            else "Two-chain scan test netlist"))
+    lines.append("// %s" % ("two_chains_broken.v" if broken else "two_chains.v"))
+    lines.append("// %s, written by make_two_chains.py" % ("Scan netlist with a misconnected scan input" if broken
+                                                           else "Two-chain scan test netlist"))
     lines.append("// " + "=" * 76)
     lines.append("")
-    lines.append("module scan_demo (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_out, data_in, data_out);")
+    lines.append("module two_chains (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_out, data_in, data_out);")
     lines.append("  input        clk;")
     lines.append("  input        pclk;")
     lines.append("  input        rst_n;")
@@ -108,6 +111,6 @@ def netlist(broken):
     return "\n".join(lines) + "\n"
 
 
-for broken, name in [(False, "scan_demo.v"), (True, "scan_demo_broken.v")]:
+for broken, name in [(False, "two_chains.v"), (True, "two_chains_broken.v")]:
     with open(os.path.join(HERE, name), "w") as handle:
         handle.write(netlist(broken))

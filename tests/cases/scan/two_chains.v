@@ -1,9 +1,9 @@
 // ============================================================================
-// scan_demo_broken.v
-// Scan test netlist with one misconnected scan input
+// two_chains.v
+// Two-chain scan test netlist, written by make_two_chains.py
 // ============================================================================
 
-module scan_demo (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
+module two_chains (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_out, data_in, data_out);
   input        clk;
   input        pclk;
   input        rst_n;
@@ -59,6 +59,7 @@ module scan_demo (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_o
   wire chain0_q20;
   wire chain0_d20;
   wire chain0_tail;
+  wire scan_en_tree;
   wire pclk_gated;
   wire pclk_enable;
   wire chain1_q0;
@@ -129,7 +130,7 @@ module scan_demo (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_o
   NAND2xp5_ASAP7_75t_R chain0_logic9 (.A(chain0_q8), .B(data_in[1]), .Y(chain0_d9));
   SDFHx2_ASAP7_75t_R chain0_reg9 (.QN(chain0_q9), .D(chain0_d9), .SE(scan_en), .SI(chain0_q8), .CLK(clk));
   NAND2xp5_ASAP7_75t_R chain0_logic10 (.A(chain0_q9), .B(data_in[2]), .Y(chain0_d10));
-  SDFHx3_ASAP7_75t_L chain0_reg10 (.QN(chain0_q10), .D(chain0_d10), .SE(scan_en), .SI(chain0_d10), .CLK(clk));
+  SDFHx3_ASAP7_75t_L chain0_reg10 (.QN(chain0_q10), .D(chain0_d10), .SE(scan_en), .SI(chain0_q9), .CLK(clk));
   NAND2xp5_ASAP7_75t_R chain0_logic11 (.A(chain0_q10), .B(data_in[3]), .Y(chain0_d11));
   SDFHx4_ASAP7_75t_SL chain0_reg11 (.QN(chain0_q11), .D(chain0_d11), .SE(scan_en), .SI(chain0_q10), .CLK(clk));
   NAND2xp5_ASAP7_75t_R chain0_logic12 (.A(chain0_q11), .B(data_in[0]), .Y(chain0_d12));
@@ -150,7 +151,8 @@ module scan_demo (clk, pclk, rst_n, presetn, scan_en, test_mode, scan_in, scan_o
   SDFHx4_ASAP7_75t_L chain0_reg19 (.QN(chain0_q19), .D(chain0_d19), .SE(scan_en), .SI(chain0_q18), .CLK(clk));
   NAND2xp5_ASAP7_75t_R chain0_logic20 (.A(chain0_q19), .B(data_in[0]), .Y(chain0_d20));
   SDFHx1_ASAP7_75t_SL chain0_reg20 (.QN(chain0_q20), .D(chain0_d20), .SE(scan_en), .SI(chain0_q19), .CLK(clk));
-  BUFx2_ASAP7_75t_L chain0_scan_buf (.A(chain0_q20), .Y(chain0_tail));
+  BUFx2_ASAP7_75t_L scan_en_buf (.A(scan_en), .Y(scan_en_tree));
+  AND2x2_ASAP7_75t_R chain0_out_gate (.A(chain0_q20), .B(scan_en_tree), .Y(chain0_tail));
   AND2x2_ASAP7_75t_R pclk_enable_gate (.A(presetn), .B(data_in[1]), .Y(pclk_enable));
   ICGx2_ASAP7_75t_R pclk_icg (.GCLK(pclk_gated), .ENA(pclk_enable), .SE(scan_en), .CLK(pclk));
   AND2x2_ASAP7_75t_R chain1_logic0 (.A(rst_n), .B(data_in[0]), .Y(chain1_d0));
