@@ -115,20 +115,26 @@ ece_top-grt: ece_top-cts
 	  $(BUILD)/ece_top/cts/stamp $(TOP_VIEWS) $(call setting,ece_top,SDC_FILE) $(TOP_CONFIG) $(GRT_SCRIPTS) \
 	  flow/scripts/top_global_route.tcl
 
-# The router's first pass over the top took about 25 minutes, most of it in
-# the congested flush FIFO area. The strip tree build's global route ended
-# with an overflow of 25,699, most of it on M6 and M4 along the channel row
-# under u_xor and u_slice0, so its detailed route stops after two passes and
-# leaves what remains to the sign-off run: the build is for the checks that
-# read a routed top, not for its routing. The platform has
-# no antenna diode cell, and each round of the flow's antenna repair after
-# detailed routing would route the whole top again, so the antennas are
-# judged by the sign-off run alone.
+# The router's first pass over the top took about 20 minutes, most of it in
+# the congested flush FIFO area, and three more passes took the first routed
+# top from 51,993 markers to 29,178 in 92 minutes (runs/ece_top/first_pass.rst).
+# The route stops there (iteration 3) and leaves what remains to the sign-off
+# run. The platform has no antenna diode cell, and each round of the flow's
+# antenna repair after detailed routing would route the whole top again, so
+# the antennas are judged by the sign-off run alone.
+#
+# The detailed route takes the partitions' hand-off abstracts, with their
+# M6 obstruction, in place of the global route's copies.
+TOP_HANDOFF_LEFS = $(subst _route.lef,.lef,$(call setting,ece_top,ADDITIONAL_LEFS))
+
 ece_top-route: ece_top-grt
 	@$(STAGE) $(BUILD)/ece_top/route \
 	  'cp $(BUILD)/ece_top/grt/5_1_grt.odb $(BUILD)/ece_top/grt/5_1_grt.sdc $(BUILD)/ece_top/route/ && \
-	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
-	  $(BUILD)/ece_top/grt/stamp $(TOP_VIEWS) $(TOP_CONFIG) $(ROUTE_SCRIPTS)
+	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	     PRE_DETAIL_ROUTE_TCL=flow/scripts/top_detail_route.tcl TOP_HANDOFF_LEFS="$(TOP_HANDOFF_LEFS)" \
+	     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
+	  $(BUILD)/ece_top/grt/stamp $(TOP_VIEWS) $(TOP_HANDOFF_LEFS) $(TOP_CONFIG) $(ROUTE_SCRIPTS) \
+	  flow/scripts/top_detail_route.tcl
 
 # The ECO round ends in a detailed route of every changed net, which on the
 # top, routed with its overflow, resumes the router on the whole congested
