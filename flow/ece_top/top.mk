@@ -118,8 +118,9 @@ ece_top-grt: ece_top-cts
 # The router's first pass over the top took about 20 minutes, most of it in
 # the congested flush FIFO area, and three more passes took the first routed
 # top from 51,993 markers to 29,178 in 92 minutes (runs/ece_top/first_pass.rst).
-# The route stops there (iteration 3) and leaves what remains to the sign-off
-# run. The platform has no antenna diode cell, and each round of the flow's
+# The route stops after iteration 2 (three passes), since the fourth pass
+# there removed only 17% of the markers, and leaves what remains to the
+# sign-off run. The platform has no antenna diode cell, and each round of the flow's
 # antenna repair after detailed routing would route the whole top again, so
 # the antennas are judged by the sign-off run alone.
 #
@@ -130,7 +131,7 @@ TOP_HANDOFF_LEFS = $(subst _route.lef,.lef,$(call setting,ece_top,ADDITIONAL_LEF
 ece_top-route: ece_top-grt
 	@$(STAGE) $(BUILD)/ece_top/route \
 	  'cp $(BUILD)/ece_top/grt/5_1_grt.odb $(BUILD)/ece_top/grt/5_1_grt.sdc $(BUILD)/ece_top/route/ && \
-	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+	   $(call orfs,ece_top,route) DETAILED_ROUTE_END_ITERATION=2 SKIP_ANTENNA_REPAIR_POST_DRT=1 \
 	     PRE_DETAIL_ROUTE_TCL=flow/scripts/top_detail_route.tcl TOP_HANDOFF_LEFS="$(TOP_HANDOFF_LEFS)" \
 	     do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc' \
 	  $(BUILD)/ece_top/grt/stamp $(TOP_VIEWS) $(TOP_HANDOFF_LEFS) $(TOP_CONFIG) $(ROUTE_SCRIPTS) \
