@@ -120,9 +120,9 @@ ece_top-grt: ece_top-cts
 # top from 51,993 markers to 29,178 in 92 minutes (runs/ece_top/first_pass.rst).
 # The route stops after iteration 2 (three passes), since the fourth pass
 # there removed only 17% of the markers, and leaves what remains to the
-# sign-off run. The platform has no antenna diode cell, and each round of the flow's
-# antenna repair after detailed routing would route the whole top again, so
-# the antennas are judged by the sign-off run alone.
+# sign-off run. The platform has no antenna diode cell, and each round of
+# the flow's antenna repair after detailed routing would route the whole top
+# again, so the antennas are judged by the sign-off run alone.
 #
 # The detailed route takes the partitions' hand-off abstracts, with their
 # M6 obstruction, in place of the global route's copies.
