@@ -3,8 +3,8 @@
 # Pin plan of the top
 # ============================================================================
 #
-# Ingress and completion sit on the west edge of the northwest quadrant,
-# load and flush on the notch's horizontal edge, and APB, clocks, resets and
+# Ingress and completion sit on the west edge, load and flush on the notch's
+# horizontal edge, and APB, clocks, resets and
 # test pins on the south edge. Pins alternate between two layers that run
 # across their edge, on the layers' own tracks.
 
@@ -74,8 +74,11 @@ proc spread {names side start end layers} {
 # ----------------------------------------------------------------------------
 # West edge: ingress and completion
 # ----------------------------------------------------------------------------
-# Old and new data bits pair up beside u_xor, whose delta needs both; the
-# descriptor, handshakes and completion go above it, by the sequencer.
+# Old and new data bits pair up beside u_xor, whose delta needs both. The
+# descriptor, handshakes and completion go to the southwest quadrant, by the
+# sequencer at the south strip's west end. Above u_xor, 350 um from the
+# sequencer, the descriptor registers started 667 failing paths into its
+# lookup and grant (runs/ece_top/third_pass.rst).
 set data {}
 foreach old [bus ing_old] new [bus ing_new] {
   lappend data $old $new
@@ -85,7 +88,7 @@ spread $data west [expr {$half_h + 1.0}] [expr {$xor_top - 1.0}] {M4 M6}
 
 set control [concat [bus ing_valid] [bus ing_ready] [bus ing_first] [bus ing_desc] \
   [bus cpl_valid] [bus cpl_ready] [bus cpl_data]]
-spread $control west [expr {$xor_top + 1.0}] [expr {$die_h - 2.0}] {M4 M6}
+spread $control west 20.0 [expr {$half_h - 40.0}] {M4 M6}
 
 # ----------------------------------------------------------------------------
 # Notch edge: flush and load
