@@ -79,31 +79,44 @@ module ece_load_port (
 
   // Each allocation issues the record first, then parity 0 to 3.
   logic        request_valid_q;
-  logic        request_advance;
+  logic        request_take;
+  logic        skid_valid;
+  logic [39:0] skid_addr;
+  logic [7:0]  skid_tag;
   logic        issue;
+  logic [39:0] issue_addr;
+  logic [7:0]  issue_tag;
   logic [3:0]  outstanding_count;
   logic [27:0] parity_sum;
   logic [34:0] record_sum;
   logic [23:0] issue_stripe;
   logic [2:0]  issue_slot;
 
-  assign issue_slot      = queue_slot[queue_read];
-  assign issue_stripe    = queue_stripe[queue_read];
-  assign request_kind    = (request_step == 3'd0) ? KIND_RECORD : request_step - 3'd1;
-  assign request_advance = !request_valid_q || ld_req_ready;
-  assign issue           = request_advance && (queue_count != 2'd0) && (outstanding_count != 4'(OUTSTANDING));
-  assign queue_pop       = issue && (request_step == 3'd4);
-  assign parity_sum      = parity_base + {2'b0, issue_stripe, request_kind[1:0]};
-  assign record_sum      = record_base + {11'b0, issue_stripe};
+  assign issue_slot   = queue_slot[queue_read];
+  assign issue_stripe = queue_stripe[queue_read];
+  assign request_kind = (request_step == 3'd0) ? KIND_RECORD : request_step - 3'd1;
+  assign issue        = !skid_valid && (queue_count != 2'd0) && (outstanding_count != 4'(OUTSTANDING));
+  assign queue_pop    = issue && (request_step == 3'd4);
+  assign parity_sum   = parity_base + {2'b0, issue_stripe, request_kind[1:0]};
+  assign record_sum   = record_base + {11'b0, issue_stripe};
+  assign issue_addr   = (request_kind == KIND_RECORD) ? {record_sum, 5'b0} : {parity_sum, 12'b0};
+  assign issue_tag    = {cfg_epoch, issue_slot, request_kind};
+
+  // ld_req_ready reaches only the port and skid registers. A request that
+  // the port register cannot take waits in the skid register, and issue
+  // stops while it is full, so the issue logic never sees ld_req_ready.
+  assign request_take = !request_valid_q || ld_req_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid_q <= 1'b0;
+      skid_valid      <= 1'b0;
       request_step    <= '0;
     end else begin
-      if (request_advance) begin
-        request_valid_q <= issue;
+      if (request_take) begin
+        request_valid_q <= skid_valid || issue;
       end
+      skid_valid <= !request_take && (skid_valid || issue);
       if (issue) begin
         request_step <= queue_pop ? 3'd0 : request_step + 3'd1;
       end
@@ -111,9 +124,13 @@ module ece_load_port (
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      ld_req_tag  <= {cfg_epoch, issue_slot, request_kind};
-      ld_req_addr <= (request_kind == KIND_RECORD) ? {record_sum, 5'b0} : {parity_sum, 12'b0};
+    if (request_take && (skid_valid || issue)) begin
+      ld_req_addr <= skid_valid ? skid_addr : issue_addr;
+      ld_req_tag  <= skid_valid ? skid_tag : issue_tag;
+    end
+    if (issue && !request_take) begin
+      skid_addr <= issue_addr;
+      skid_tag  <= issue_tag;
     end
   end
 

@@ -12,14 +12,20 @@ slice's worst routed path ran through its data decode), and the XOR
 partition's input register no longer sits behind a clock gate enabled
 straight from its port (the gate's enable missed the port budget). After
 freeze an RTL change needs a reason from a report, a review or a failing
-test. One such change has been made: commit 2a6a9af loads the flush
+test. Two such changes have been made. Commit 2a6a9af loads the flush
 arbiter's capture register every cycle, because its clock gate's enable
 missed its gating check by 207 ps after the top's clock tree
-(``ece_top/cts.rst``), and the top's figures below are from after it.
+(``ece_top/cts.rst``), and the top's figures below are from after it. The
+load port's request register then gained a skid register, so that
+``ld_req_ready`` reaches only the registers at the load pins: the fourth
+placement of the top failed 106 endpoints by up to 926 ps on paths from
+that input into the issue logic in the south strip
+(``ece_top/third_pass.rst``). The port's protocol and request order are
+unchanged.
 
-Coverage runs in CI from freeze (``signoff run --only coverage``: 766 of
-766 lines and 281 of 282 branches, the missed branch being the test-mode
-bypass of the reset synchronizer).
+Coverage runs in CI from freeze (``signoff run --only coverage``: 772 of
+772 lines and 287 of 288 branches with the skid register, the missed branch
+being the test-mode bypass of the reset synchronizer).
 
 The synthesized sizes of each level are given below, from the synthesis
 reports of the builds recorded in ``ece_slice/freeze.rst``,
