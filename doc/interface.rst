@@ -23,8 +23,8 @@ with a minimum of 0.
 ============ ========= ======================== ============ ====================================================
 Prefix       Clock     Function                 Budget       Edge
 ============ ========= ======================== ============ ====================================================
-``ing_``     ``clk``   chunk ingress            410 ps       west, northwest quadrant
-``cpl_``     ``clk``   completion               410 ps       west, northwest quadrant
+``ing_``     ``clk``   chunk ingress            410 ps       west (data beside ``u_xor``, the rest southwest)
+``cpl_``     ``clk``   completion               410 ps       west, southwest quadrant
 ``ld_``      ``clk``   parity and record load   365 ps       notch, horizontal edge
 ``fl_``      ``clk``   parity and record flush  365 ps       notch, horizontal edge
 ``apb_``     ``pclk``  register access          4.5 ns       south

@@ -729,9 +729,12 @@ and of the row and the M4 pitch. Both levels take their tracks from the same
 offsets, so every partition pin then lies on a track of the top.
 
 The west strip is 19 um wide, at the upper end of the plan's "about
-15 um". It carries the ingress registers, the sequencer and the load
-queue's merge data on its way up to the XOR input registers, and at 15 um
-its global route overflowed. The northwest row starts ``u_xor`` at
+15 um". It carries the ingress registers and the load queue's merge data
+on its way up to the XOR input registers, and at 15 um its global route
+overflowed. The sequencer stands at the south strip's west end, beside
+the slices' control ports and the flush arbiter; held in the west strip
+beside the ingress registers, its buses crossed the partitions and
+overflowed the top's global route. The northwest row starts ``u_xor`` at
 19.008 um, and ``u_slice0`` follows after a channel of 11.988 um and ends
 at 250.722 um, which is half the box width. The south arm needs 40 +
 184.14 + 12 = 236.14 um, rounded up to the 2.16 um grid, 237.6 um, which is
@@ -807,12 +810,14 @@ that slice's pins.
 
 The flush FIFO stands in the south strip under the flush pins (x 252 to
 368 um), with the flush stripe and version registers beside it, and the
-load port's queued stripes stand under the load request pins (x 372 to
-430 um). Only the port registers are in the notch strip, so that the
-sequencer's stripe and version reach the arbiter along the west and south
-strips, and only the finished addresses and the FIFO's output rise over the
-slices. Placed along the notch strip, the FIFO drew those operands along
-the channel under the northwest row.
+load port's request issue stands in the south strip between the sequencer
+and the load request pins. Only the port registers are held in the notch
+strip, so that the sequencer's stripe and version reach the arbiter and the
+issue logic along the south strip, and
+only the finished addresses and the FIFO's output rise over the slices.
+Placed along the notch strip, the FIFO drew those operands along the
+channel under the northwest row, and the request issue held there drew
+them over ``u_slice3``, where the top's global route overflowed by 79,062.
 
 No repeater can stand over a partition, and one that repair sets there is
 legalized into the nearest strip, which pulls its bus off its course. A
@@ -821,11 +826,15 @@ two-point net on a partition pin whose pins lie across a partition in y
 unbuffered and runs straight on M7, which covers the 200 um over a slice in
 about 40 ps.
 
-The ``ing_`` and ``cpl_`` pins (613) are on the west edge of the northwest
-quadrant, beside the ingress registers. Every ``ld_`` and ``fl_`` pin (615)
-is on the notch's horizontal edge, because ``u_slice0`` covers most of the
-vertical one. The APB, test, clock and reset pins (135) are on the south
-edge.
+The ``ing_old`` and ``ing_new`` pins (512) are on the west edge beside
+``u_xor``, whose delta needs both. The descriptor, handshake and completion
+pins (101) are on the west edge of the southwest quadrant, by the sequencer
+at the south strip's west end, whose lookup and grant take the descriptor
+in the hold stage's one cycle. Beside ``u_xor``, 350 um from the
+sequencer, the descriptor registers led the placed top's setup misses.
+Every ``ld_`` and ``fl_`` pin (615) is on the notch's horizontal edge,
+because ``u_slice0`` covers most of the vertical one. The APB, test, clock
+and reset pins (135) are on the south edge.
 
 12 Power
 ========

@@ -101,6 +101,20 @@ ece_top     no merge or reset holds,     -335.6    -8,008   not read   n/a      
 ece_top     control box at the strip's   -406.5    -50,235  not read   60,597   n/a   not read     ``ece_top/second_pass.rst``
             foot, placement and scratch
             global route (trial)
+ece_top     reset branches, notch box    -314.4    -255,114 -3.2       n/a      n/a   6,370        ``ece_top/third_pass.rst``
+            only, placement
+ece_top     that placement, tree         -541.0    -600,332 -62.9      n/a      n/a   7,435        ``ece_top/third_pass.rst``
+ece_top     that tree, global route      -848.6    -852,887 -116.8     79,062   n/a   7,531        ``ece_top/third_pass.rst``
+            (route stopped)
+ece_top     third build's global         not read  n/a      not read   48,461   n/a   not read     ``ece_top/third_pass.rst``
+            placement, scratch global
+            route
+ece_top     no control box, ingress      -926.1    -34,785  -2.6       6,003    n/a   5,937        ``ece_top/third_pass.rst``
+            control pins southwest,
+            placement (overflow of a
+            scratch global route)
+ece_top     that placement, tree         -1,021.8  -194,163 -98.3      n/a      n/a   7,265        ``ece_top/third_pass.rst``
+ece_top     that tree, global route      -1,293.9  -328,906 -110.2     7,859    n/a   7,401        ``ece_top/third_pass.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

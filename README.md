@@ -18,7 +18,7 @@ four columns, one logic channel a bank, ports on the south edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 412e632
-(runs/freeze.rst), with one change since, for a report. Both partitions are
+(runs/freeze.rst), with two changes since, each for a report. Both partitions are
 routed to GDS from the frozen RTL. The slice's whole sign-off run gives
 SIGNOFF PASS and is recorded in `runs/signoff.csv` (runs/ece_slice/freeze.rst).
 The XOR partition's fourth run passed DRC, LVS, routing and every check but
@@ -26,22 +26,33 @@ three: hold at its input registers (-8.9 ps at FF), the slew limit on one
 net of 91 loads, and one output register 1.4 ps past the port skew limit
 (runs/ece_xor/freeze.rst).
 
-The top is routed to GDS (runs/ece_top/second_pass.rst), with one register
-tree a strip, but not clean. Its sequencer and ingress control, held in the
-west strip for setup, sent their buses across the partitions, where the top
-has no horizontal layer: the global route overflows by 25,699 there, and the
-detailed route, cut to two passes for this build, stops at 45,503 markers.
-The top's second whole sign-off run ran every check, the netlist checks
-included, and is open on setup (-585.7 ps at SS), hold (-57.6 ps at FF,
--189.6 ps in run 1), port skew (89.0 ps), slew, static drop (3.1% against
-2.5%), routing, LVS shorts and DRC, and on one crossing: a top scan chain
-leaves a synchronizer's first stage for its lockup latch. On the routed
-top's netlist with both partitions' final netlists, the gate-level BIST
-count (5,126 cycles, all 33 macros pass) and the four-state run (0 unknown
-control outputs) pass; flat timing misses setup by 900.8 ps and hold by
-70.3 ps; the scan shift run passes the top's four chains but does not trace
-the 20 partition chains through the top, a listed miss whose cause was not
-found. The top's ECO round is left out until it routes clean.
+The top is routed to GDS in its second build (runs/ece_top/second_pass.rst),
+with one register tree a strip, but not clean. Its sequencer and ingress
+control, held in the west strip for setup, sent their buses across the
+partitions, where the top has no horizontal layer: the global route
+overflows by 25,699 there, and the detailed route, cut to two passes,
+stops at 45,503 markers. The top's second whole sign-off run ran every
+check and is open on setup (-585.7 ps at SS), hold (-57.6 ps at FF), port
+skew (89.0 ps), slew, static drop (3.1% against 2.5%), routing, LVS
+shorts and DRC, macros and one crossing. On that build's netlists with
+both partitions' final netlists, the gate-level BIST count (5,126 cycles,
+all 33 macros pass), the four-state run (0 unknown control outputs) and the
+scan shift run (all 24 chains) pass; flat timing misses setup by 900.8 ps
+and hold by 70.3 ps.
+
+The flow has changed since that build (runs/ece_top/third_pass.rst): each
+port gate and partition reset pin has its own reset branch, the top's
+chains keep each synchronizer's two stages together, the detailed route
+takes the partitions' hand-off abstracts, and no control register is held
+in a box. A third build, which kept the load request box in the notch
+strip, overflowed the global route by 79,062 and was stopped there. The
+fourth placement, with the ingress control and completion pins beside the
+sequencer, reached the global route with an overflow of 7,859, and most
+of its setup misses ran from one input, `ld_req_ready`, into the load
+port's issue logic (-1,293.9 ps). The RTL has since taken a skid register
+behind the load request register for that path. No routed build or
+sign-off run has been made from the current flow and RTL yet. The top's
+ECO round is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -58,7 +69,7 @@ The table compares the specification's targets with the measured results.
 | Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
 | SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 3.8% (routed, run 2) | final databases (runs/ece_top/second_pass.rst) |
 | Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 2.64% VDD, 3.14% VSS, over the limit | sign-off ir; top sign-off run 2 (runs/ece_top/second_pass.rst) |
-| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1873/1874/1873/1874 | final databases, top placement |
+| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1873/1874/1873/1874; all 24 shift clean through the routed top | final databases; scan shift run on the second routed top (runs/ece_top/third_pass.rst) |
 | Cells | about 114,000 (estimate) | synthesized: slice 9,270, XOR partition 22,892, top 24,651 of its own; 84,623 in all | synthesis at freeze |
 
 `NUM_SLOTS` is 8, the largest legal value, because even at 8 slots the
