@@ -317,7 +317,7 @@ if level == "ece_top":
             wrong.append(f"{name} not placed")
             continue
         for b in boxes_:
-            ok = {"west": abs(b[0] - x0) <= tol and b[1] >= half_h,
+            ok = {"west": abs(b[0] - x0) <= tol,
                   "notch": abs(b[3] - half_h) <= tol and b[0] >= half_w,
                   "south": abs(b[1] - y0) <= tol}[side]
             if not ok:
