@@ -272,11 +272,11 @@ proc top_scan_stitch {} {
   set count   $::env(SCAN_CHAINS)
   set band    [ord::microns_to_dbu 5.0]
   set chains  [top_scan_chains $count $band]
-  set kept    {}
-  foreach chain $chains {
-    lappend kept [scan_keep_off_ends $chain $::env(SCAN_END_EXCLUDE)]
-  }
-  set chains  [scan_pair_synchronizers $kept $::env(SCAN_END_EXCLUDE)]
+
+  # Pairing keeps every first stage off both chain ends. The partitions'
+  # swap with the inward neighbour is left out here, because two first
+  # stages can lie side by side at a chain's end (FLW-0905).
+  set chains  [scan_pair_synchronizers $chains $::env(SCAN_END_EXCLUDE)]
   set scan_en [scan_port_net $block scan_en]
   set gate    [[ord::get_db] findMaster $::scan_gate_master]
   set report  [open $::env(REPORTS_DIR)/scan_chains.rpt w]
