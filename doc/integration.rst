@@ -164,8 +164,8 @@ engine's outline, and each bump is a 16 um pad over the M9 straps. From the
 outline's lower-left corner, VDD bumps stand at (25 + 50i, 25 + 50j) um and
 VSS bumps at (50 + 50i, 50 + 50j) um. The 70 VDD and 56 VSS bumps whose pads
 lie inside the L are used. Sign-off takes each bump as three source points
-on the strap of its net under the pad.
-The chip's bump plan must provide at least this, and a sparser plan needs
+on each M9 strap of its net under the pad, two or three straps at the
+mesh's 6.25 um pitch. The chip's bump plan must provide at least this, and a sparser plan needs
 the top's IR check to be run again with it.
 
 The engine's 33 macros draw about 102 mW at 1.1 GHz. The power of the logic

@@ -841,12 +841,14 @@ and reset pins (135) are on the south edge.
 
 Each partition has a grid of M1 and M2 rails with M5 and M6 straps, and its
 power pins on M6. The top's grid joins the partitions from an M8 and M9 mesh
-through M7. The chip's supply is assumed to reach M9 through VDD and VSS
+through M7. The mesh's straps are 1.6 um wide at a 6.25 um pitch for the
+pair, and the notch strip has a second M6 pair just under the notch edge,
+because its nearest VSS bump is 36 um away. The chip's supply is assumed to reach M9 through VDD and VSS
 bumps at a 50 um pitch for each rail over the outline, each bump a 16 um pad
 over the straps. The two rails' bumps are offset by 25 um in both
 directions, and 70 VDD and 56 VSS bumps have their pads inside the L. Each
-bump is given to sign-off as three source points on its net's M9 strap
-under the pad. The integration notes give the bump positions.
+bump is given to sign-off as three source points on each M9 strap of its
+net under the pad (two or three straps). The integration notes give the bump positions.
 
 The 3% static IR-drop limit is shared out between the levels, because their
 drops add.
