@@ -115,6 +115,14 @@ ece_top     no control box, ingress      -926.1    -34,785  -2.6       6,003    
             scratch global route)
 ece_top     that placement, tree         -1,021.8  -194,163 -98.3      n/a      n/a   7,265        ``ece_top/third_pass.rst``
 ece_top     that tree, global route      -1,293.9  -328,906 -110.2     7,859    n/a   7,401        ``ece_top/third_pass.rst``
+ece_top     fifth build: load request    -376.1    -65,673  not read   7,011    n/a   5,937        ``ece_top/fifth_build.rst``
+            skid, denser mesh,
+            placement (overflow of a
+            scratch global route)
+ece_top     that placement, tree         -468.8    -100,908 -11.2      n/a      n/a   7,222        ``ece_top/fifth_build.rst``
+ece_top     that tree, global route      -760.7    -233,329 -39.2      9,578    n/a   7,356        ``ece_top/fifth_build.rst``
+ece_top     routed (three passes), GDS,  -1,029.3  -339,300 -38.9      n/a      26813 7,356        ``ece_top/fifth_build.rst``
+            sign-off run 3
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

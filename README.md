@@ -26,33 +26,25 @@ three: hold at its input registers (-8.9 ps at FF), the slew limit on one
 net of 91 loads, and one output register 1.4 ps past the port skew limit
 (runs/ece_xor/freeze.rst).
 
-The top is routed to GDS in its second build (runs/ece_top/second_pass.rst),
-with one register tree a strip, but not clean. Its sequencer and ingress
-control, held in the west strip for setup, sent their buses across the
-partitions, where the top has no horizontal layer: the global route
-overflows by 25,699 there, and the detailed route, cut to two passes,
-stops at 45,503 markers. The top's second whole sign-off run ran every
-check and is open on setup (-585.7 ps at SS), hold (-57.6 ps at FF), port
-skew (89.0 ps), slew, static drop (3.1% against 2.5%), routing, LVS
-shorts and DRC, macros and one crossing. On that build's netlists with
-both partitions' final netlists, the gate-level BIST count (5,126 cycles,
-all 33 macros pass), the four-state run (0 unknown control outputs) and the
-scan shift run (all 24 chains) pass; flat timing misses setup by 900.8 ps
-and hold by 70.3 ps.
-
-The flow has changed since that build (runs/ece_top/third_pass.rst): each
-port gate and partition reset pin has its own reset branch, the top's
-chains keep each synchronizer's two stages together, the detailed route
-takes the partitions' hand-off abstracts, and no control register is held
-in a box. A third build, which kept the load request box in the notch
-strip, overflowed the global route by 79,062 and was stopped there. The
-fourth placement, with the ingress control and completion pins beside the
-sequencer, reached the global route with an overflow of 7,859, and most
-of its setup misses ran from one input, `ld_req_ready`, into the load
-port's issue logic (-1,293.9 ps). The RTL has since taken a skid register
-behind the load request register for that path. No routed build or
-sign-off run has been made from the current flow and RTL yet. The top's
-ECO round is left out until it routes clean.
+The top's latest routed build is its fifth (runs/ece_top/fifth_build.rst),
+made from the current RTL, with a skid register behind the load request
+port, and the current flow: a reset branch for each port gate and partition
+reset pin, chains that keep each synchronizer's two stages together, the
+partitions' hand-off abstracts in the detailed route, and a denser supply
+mesh. Its global route overflows by 9,578 and its detailed route ends its
+three passes at 26,813 markers, most of them in the south strip along the
+flush FIFO. Sign-off run 3 of that build passes crossings, static drop
+(1.45% VDD, 1.77% VSS against 2.5%), equivalence, structure and the
+function checks, and is open on setup (-1,029.3 ps at SS, from the load
+request skid register through the issue logic), output setup (-248.8 ps),
+hold (-38.9 ps at FF), slew, macros, routing, LVS shorts and DRC. On its
+netlists, with both partitions' final netlists, the scan shift run (all 24
+chains), the four-state run (0 unknown control outputs), the gate-level
+BIST count (5,126 cycles, all 33 macros pass), the SLVT share (7.3%) and
+the floorplan check pass. Flat timing was not run on this build. The
+second build (runs/ece_top/second_pass.rst) missed setup by less (-585.7
+ps) but routed far worse (45,503 markers after two passes). The top's ECO
+round is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -61,15 +53,15 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -585.7 ps setup at SS and -57.6 ps hold at FF, routed with 45,503 router markers; flat -900.8 ps setup, -70.3 ps hold | sign-off runs of the frozen builds; top sign-off run 2 and flat timing (runs/ece_top/second_pass.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -1,029.3 ps setup at SS and -38.9 ps hold at FF, routed with 26,813 router markers (fifth build); flat -900.8 ps setup, -70.3 ps hold (second build) | sign-off runs of the frozen builds; top sign-off run 3 (runs/ece_top/fifth_build.rst); flat timing (runs/ece_top/second_pass.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
 | Utilization at RTL freeze | slice 52%, XOR partition 46% | 52.0% and 45.9% at floorplan | runs/freeze.rst |
 | Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
-| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 3.8% (routed, run 2) | final databases (runs/ece_top/second_pass.rst) |
-| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 2.64% VDD, 3.14% VSS, over the limit | sign-off ir; top sign-off run 2 (runs/ece_top/second_pass.rst) |
-| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1873/1874/1873/1874; all 24 shift clean through the routed top | final databases; scan shift run on the second routed top (runs/ece_top/third_pass.rst) |
+| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 7.3% (routed, fifth build) | final databases (runs/ece_top/fifth_build.rst) |
+| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 1.45% VDD, 1.77% VSS | sign-off ir; top sign-off run 3 (runs/ece_top/fifth_build.rst) |
+| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1884/1885/1884/1885; all 24 shift clean through the routed top | final databases; scan shift run on the fifth routed top (runs/ece_top/fifth_build.rst) |
 | Cells | about 114,000 (estimate) | synthesized: slice 9,270, XOR partition 22,892, top 24,651 of its own; 84,623 in all | synthesis at freeze |
 
 `NUM_SLOTS` is 8, the largest legal value, because even at 8 slots the
