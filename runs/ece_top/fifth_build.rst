@@ -244,6 +244,10 @@ figures:
    OPEN  lvs          6 of 7 items passed, 1190 s
            fail shorts: 678 shorts: VDD to VSS to _00002_ to _00024_, _07532_ to ing_old[80], ...
    OPEN  routing      4 of 41 items passed, 1236 s
+   OPEN  clocks       15 of 24 items passed, 1933 s
+           fail port_skew/func/SS/clk: 0.094672 ns (at most 0.04545), u_load_port.port_data[26]$_DFF_P_/CLK at 0.6305, mean 0.7252; 488 of 1931 port registers over
+           fail slew/func/TT: 182.49 ps (at most 60), u_core_reset_sync.stage2$_DFF_P_/CLK; 46 of 7539 pins over
+   PASS  sdc          30 of 30 items passed, 1936 s
 
 The crossings and IR checks fail only on their pending rows, which are
 removed: the paired synchronizer stages answer run 2's crossing miss, and
@@ -268,6 +272,7 @@ Check                        Run 2          Run 3
 setup at SS                  -585.7 ps      -1,029.3 ps
 output setup at SS           -730.1 ps      -248.8 ps
 hold at FF                   -57.6 ps       -38.9 ps
+port skew at SS              89.0 ps        94.7 ps
 slew, pins over at SS        1,439          1,499
 static drop VDD / VSS        2.64% / 3.14%  1.45% / 1.77%
 router markers               45,503         26,813
@@ -289,10 +294,19 @@ four-state run                   326 core cycles, 0 unknown control outputs
 gate-level BIST count            5,126 cycles, 33 macros pass (38 passed)
 SLVT share                       7.3% of 41,874 cells
 floorplan check (final)          PASS, keep-out included
-flat timing                      not run: the final stage's corner SPEF files
-                                 were not yet written when it started (9
-                                 failed on the missing files)
+flat timing                      1 of 9 cases passed: func setup -1,029.3 ps
+                                 at SS, func hold -49.3 ps at FF, scan_shift
+                                 hold -572.3 ps at SS and -394.5 ps at FF
+                                 (124,295 cells)
 ================================ ===============================================
+
+Flat timing's first attempt started before the final stage had written
+its corner SPEF files and failed all nine cases on the missing files. It
+was run again once they were written. Its worst hold path crosses the
+``u_slice1`` boundary (the BIST fail output into ``u_csr.u_bist``), which
+sign-off, through the slice's timing view, reads at -38.9 ps, and its worst
+setup path crossing a boundary is the schedule address into ``u_xor``
+(-684.3 ps).
 
 The floorplan check's keep-out miss of the second build (six nets with
 wire in the controller's quarter) does not recur, and its pending row is
@@ -310,7 +324,8 @@ removed.
   clean, and the ECO round stays left out until then.
 - Slew at the reset branches' inputs, hold at the BIST fail inputs from
   ``u_slice1`` (-38.9 ps at FF), the macros miss and the port skew.
-- Flat timing of this build was not run, so its pending row keeps the
-  second build's figures.
+- The port registers stand up to 94.7 ps from the mean at SS in sign-off
+  (69.3 ps in the tree stage's estimate), and the core reset
+  synchronizer's clock pin has 182.5 ps of slew at TT.
 - The hold repair of the clock tree stage spent 61 minutes on one
   endpoint. A limit on its passes was not tried.

@@ -37,11 +37,13 @@ flush FIFO. Sign-off run 3 of that build passes crossings, static drop
 (1.45% VDD, 1.77% VSS against 2.5%), equivalence, structure and the
 function checks, and is open on setup (-1,029.3 ps at SS, from the load
 request skid register through the issue logic), output setup (-248.8 ps),
-hold (-38.9 ps at FF), slew, macros, routing, LVS shorts and DRC. On its
+hold (-38.9 ps at FF), port skew (94.7 ps), slew, macros, routing, LVS
+shorts and DRC. On its
 netlists, with both partitions' final netlists, the scan shift run (all 24
 chains), the four-state run (0 unknown control outputs), the gate-level
 BIST count (5,126 cycles, all 33 macros pass), the SLVT share (7.3%) and
-the floorplan check pass. Flat timing was not run on this build. The
+the floorplan check pass. Flat timing misses setup by 1,029.3 ps and
+hold by 49.3 ps at FF. The
 second build (runs/ece_top/second_pass.rst) missed setup by less (-585.7
 ps) but routed far worse (45,503 markers after two passes). The top's ECO
 round is left out until it routes clean.
@@ -53,7 +55,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -1,029.3 ps setup at SS and -38.9 ps hold at FF, routed with 26,813 router markers (fifth build); flat -900.8 ps setup, -70.3 ps hold (second build) | sign-off runs of the frozen builds; top sign-off run 3 (runs/ece_top/fifth_build.rst); flat timing (runs/ece_top/second_pass.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -1,029.3 ps setup at SS and -38.9 ps hold at FF, routed with 26,813 router markers (fifth build); flat -1,029.3 ps setup, -49.3 ps hold (fifth build) | sign-off runs of the frozen builds; top sign-off run 3 and flat timing (runs/ece_top/fifth_build.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
