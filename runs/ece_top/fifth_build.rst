@@ -248,6 +248,13 @@ figures:
            fail port_skew/func/SS/clk: 0.094672 ns (at most 0.04545), u_load_port.port_data[26]$_DFF_P_/CLK at 0.6305, mean 0.7252; 488 of 1931 port registers over
            fail slew/func/TT: 182.49 ps (at most 60), u_core_reset_sync.stage2$_DFF_P_/CLK; 46 of 7539 pins over
    PASS  sdc          30 of 30 items passed, 1936 s
+   OPEN  drc          3 of 21 items passed, 2535 s
+           fail rule/M4.S.2: 1252 of 'Min. horizontal spacing between M4 : 40nm' at (282.18, 29.05) in ece_top, ...
+           fail rule/M5.S.2: 658 of 'Min. vertical spacing between M5 : 40nm' at (280.52, 27.45) in ece_top, ...
+           fail rule/M4.AUX.3: 392 of 'M4 may not bend' at (277.93, 23.76) in ece_top, ...
+   OPEN  levels       0 of 2 items passed, 0 s
+           fail ece_slice: build/signoff/ece_slice/report.json says PASS, but changed since: rtl/ece_load_port.sv
+   SIGNOFF FAIL ece_top (not signed off): 19 passed; failed: crossings, ir; open: macros, routing, drc, lvs, slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 The crossings and IR checks fail only on their pending rows, which are
 removed: the paired synchronizer stages answer run 2's crossing miss, and
@@ -277,6 +284,7 @@ slew, pins over at SS        1,439          1,499
 static drop VDD / VSS        2.64% / 3.14%  1.45% / 1.77%
 router markers               45,503         26,813
 LVS shorts                   943            678
+KLayout deck items failing   22 of 25       18 of 21
 ============================ ============== ==============
 
 8 Own scripts
@@ -327,5 +335,8 @@ removed.
 - The port registers stand up to 94.7 ps from the mean at SS in sign-off
   (69.3 ps in the tree stage's estimate), and the core reset
   synchronizer's clock pin has 182.5 ps of slew at TT.
+- Levels: both partitions' sign-off runs predate the load request skid
+  register, which lies in the top's own RTL, so run 3 reads them as changed
+  since. Each partition needs a whole run again on the current RTL.
 - The hold repair of the clock tree stage spent 61 minutes on one
   endpoint. A limit on its passes was not tried.
