@@ -38,7 +38,7 @@ flush FIFO. Sign-off run 3 of that build passes crossings, static drop
 function checks, and is open on setup (-1,029.3 ps at SS, from the load
 request skid register through the issue logic), output setup (-248.8 ps),
 hold (-38.9 ps at FF), port skew (94.7 ps), slew, macros, routing, LVS
-shorts and DRC. On its
+shorts, DRC (18 of 21 deck items) and levels. On its
 netlists, with both partitions' final netlists, the scan shift run (all 24
 chains), the four-state run (0 unknown control outputs), the gate-level
 BIST count (5,126 cycles, all 33 macros pass), the SLVT share (7.3%) and
