@@ -150,9 +150,9 @@ and is not part of this build.
 The port registers now lie within 69.3 ps of the mean at SS (83.0 ps in
 the fourth placement, 158 ps in the third build), still past sign-off's
 45.45 ps. The hold repair took 61 minutes, most of it on one endpoint
-(``u_ingress.head_desc[7]``, -39.1 ps during the repair) whose delay
-cells it inserted and took out again about 9,000 times, and it stopped
-with RSZ-0064. After the stage's detailed placement the fast corner misses
+(``u_ingress.head_desc[7]``, -39.1 ps during the repair), on which it
+spent several thousand iterations without gain, and it stopped with
+RSZ-0064. After the stage's detailed placement the fast corner misses
 hold by 11.2 ps on a few endpoints.
 
 5 Global route
@@ -202,7 +202,7 @@ of 2) on the partitions' hand-off abstracts:
 
 The second build stopped after two passes at 45,503 markers. Of the
 report's 25,105 boxes, 22,305 lie in the south strip, and 19,403 of those
-between x 250 and 325 um, under the east half of ``u_slice2`` and the west
+between x 250 and 350 um, under the east half of ``u_slice2`` and the west
 edge of ``u_slice3``, where the flush FIFO and the flush arbiter's output
 stage sit and where the global route's vertical overflow ran. The west
 strip beside ``u_slice1`` holds 1,101 and the area over ``u_slice1`` 1,489.
