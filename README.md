@@ -33,8 +33,9 @@ reset pin, chains that keep each synchronizer's two stages together, the
 partitions' hand-off abstracts in the detailed route, and a denser supply
 mesh. Its global route overflows by 9,578 and its detailed route ends its
 three passes at 26,813 markers, most of them in the south strip along the
-flush FIFO. Sign-off run 3 of that build passes crossings, static drop
-(1.45% VDD, 1.77% VSS against 2.5%), equivalence, structure and the
+flush FIFO. Sign-off run 3 of that build finds no crossing or static drop
+miss (1.45% VDD, 1.77% VSS against 2.5%; both checks failed only on their
+then pending rows, now removed), passes equivalence, structure and the
 function checks, and is open on setup (-1,029.3 ps at SS, from the load
 request skid register through the issue logic), output setup (-248.8 ps),
 hold (-38.9 ps at FF), port skew (94.7 ps), slew, macros, routing, LVS
