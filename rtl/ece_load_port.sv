@@ -34,10 +34,29 @@ module ece_load_port (
   input  logic         merge_pop
 );
 
-  localparam int          QUEUE_DEPTH  = 2;
-  localparam int          OUTSTANDING  = 8;
-  localparam int          MERGE_DEPTH  = 2;
-  localparam logic [2:0]  KIND_RECORD  = 3'd4;
+  localparam int          QUEUE_DEPTH   = 2;
+  localparam int          OUTSTANDING   = 8;
+  localparam int          MERGE_DEPTH   = 2;
+  localparam int          REQUEST_DEPTH = 2;
+  localparam logic [2:0]  KIND_RECORD   = 3'd4;
+
+  // ----------------------------------------------------------------------------
+  // Configuration copies
+  // ----------------------------------------------------------------------------
+
+  // The register file stands by the APB pins, far from the load pins. EPOCH
+  // and the bases change only while the engine is disabled and idle, with no
+  // request outstanding, so copies one cycle late change no request that is
+  // issued and no tag that is matched.
+  logic [1:0]  epoch;
+  logic [27:0] parity_origin;
+  logic [34:0] record_origin;
+
+  always_ff @(posedge clk) begin
+    epoch         <= cfg_epoch;
+    parity_origin <= parity_base;
+    record_origin <= record_base;
+  end
 
   // ----------------------------------------------------------------------------
   // Allocation queue
@@ -77,13 +96,23 @@ module ece_load_port (
   // Request issue
   // ----------------------------------------------------------------------------
 
-  // Each allocation issues the record first, then parity 0 to 3.
+  // Each allocation issues the record first, then parity 0 to 3. Issue
+  // spends one of two credits, one for each place in the port and skid
+  // registers, and gets it back one cycle after its request leaves the port.
+  // Nothing from the load request pins then reaches the issue logic, and the
+  // issue register is the one stage between the issue logic and the pins.
   logic        request_valid_q;
   logic        request_take;
+  logic        request_sent;
   logic        skid_valid;
   logic [39:0] skid_addr;
   logic [7:0]  skid_tag;
   logic        issue;
+  logic        issue_valid_q;
+  logic [39:0] issue_addr_q;
+  logic [7:0]  issue_tag_q;
+  logic [1:0]  request_credit;
+  logic        credit_return;
   logic [39:0] issue_addr;
   logic [7:0]  issue_tag;
   logic [3:0]  outstanding_count;
@@ -95,28 +124,21 @@ module ece_load_port (
   assign issue_slot   = queue_slot[queue_read];
   assign issue_stripe = queue_stripe[queue_read];
   assign request_kind = (request_step == 3'd0) ? KIND_RECORD : request_step - 3'd1;
-  assign issue        = !skid_valid && (queue_count != 2'd0) && (outstanding_count != 4'(OUTSTANDING));
+  assign issue        = (request_credit != 2'd0) && (queue_count != 2'd0) && (outstanding_count != 4'(OUTSTANDING));
   assign queue_pop    = issue && (request_step == 3'd4);
-  assign parity_sum   = parity_base + {2'b0, issue_stripe, request_kind[1:0]};
-  assign record_sum   = record_base + {11'b0, issue_stripe};
+  assign parity_sum   = parity_origin + {2'b0, issue_stripe, request_kind[1:0]};
+  assign record_sum   = record_origin + {11'b0, issue_stripe};
   assign issue_addr   = (request_kind == KIND_RECORD) ? {record_sum, 5'b0} : {parity_sum, 12'b0};
-  assign issue_tag    = {cfg_epoch, issue_slot, request_kind};
-
-  // ld_req_ready reaches only the port and skid registers. A request that
-  // the port register cannot take waits in the skid register, and issue
-  // stops while it is full, so the issue logic never sees ld_req_ready.
-  assign request_take = !request_valid_q || ld_req_ready;
+  assign issue_tag    = {epoch, issue_slot, request_kind};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_valid_q <= 1'b0;
-      skid_valid      <= 1'b0;
-      request_step    <= '0;
+      issue_valid_q  <= 1'b0;
+      request_credit <= 2'(REQUEST_DEPTH);
+      request_step   <= '0;
     end else begin
-      if (request_take) begin
-        request_valid_q <= skid_valid || issue;
-      end
-      skid_valid <= !request_take && (skid_valid || issue);
+      issue_valid_q  <= issue;
+      request_credit <= request_credit - {1'b0, issue} + {1'b0, credit_return};
       if (issue) begin
         request_step <= queue_pop ? 3'd0 : request_step + 3'd1;
       end
@@ -124,13 +146,48 @@ module ece_load_port (
   end
 
   always_ff @(posedge clk) begin
-    if (request_take && (skid_valid || issue)) begin
-      ld_req_addr <= skid_valid ? skid_addr : issue_addr;
-      ld_req_tag  <= skid_valid ? skid_tag : issue_tag;
+    if (issue) begin
+      issue_addr_q <= issue_addr;
+      issue_tag_q  <= issue_tag;
     end
-    if (issue && !request_take) begin
-      skid_addr <= issue_addr;
-      skid_tag  <= issue_tag;
+  end
+
+  // ----------------------------------------------------------------------------
+  // Request port
+  // ----------------------------------------------------------------------------
+
+  // ld_req_ready reaches only the port and skid registers. The port register
+  // takes the skid register's request first, and an issued request that
+  // finds the port register busy or the skid register full waits in the
+  // skid register. The credits leave at most two requests in the issue,
+  // port and skid registers together.
+  assign request_take = !request_valid_q || ld_req_ready;
+  assign request_sent = request_valid_q && ld_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      skid_valid      <= 1'b0;
+      credit_return   <= 1'b0;
+    end else begin
+      if (request_take) begin
+        request_valid_q <= skid_valid || issue_valid_q;
+        skid_valid      <= skid_valid && issue_valid_q;
+      end else begin
+        skid_valid      <= skid_valid || issue_valid_q;
+      end
+      credit_return <= request_sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_take && (skid_valid || issue_valid_q)) begin
+      ld_req_addr <= skid_valid ? skid_addr : issue_addr_q;
+      ld_req_tag  <= skid_valid ? skid_tag : issue_tag_q;
+    end
+    if (issue_valid_q && (skid_valid || !request_take)) begin
+      skid_addr <= issue_addr_q;
+      skid_tag  <= issue_tag_q;
     end
   end
 
@@ -192,7 +249,7 @@ module ece_load_port (
 
   // A beat that does not carry the head's tag leaves the port without a
   // credit. A matching beat waits in the port register for a credit.
-  assign match           = port_valid && (outstanding_count != 4'd0) && (port_tag == {cfg_epoch, head_slot, head_kind});
+  assign match           = port_valid && (outstanding_count != 4'd0) && (port_tag == {epoch, head_slot, head_kind});
   assign move            = port_valid && (!match || (credit != 2'd0));
   assign take            = move && match;
   assign retire          = take && ((head_kind == KIND_RECORD) || (pending_beat == 7'd127));

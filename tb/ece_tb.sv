@@ -479,6 +479,18 @@ module ece_tb;
     return stripe;
   endfunction
 
+  // A stripe one bit away from a given one, or -1 where that one is taken
+  function automatic int neighbour_stripe(int stripe, int bit_index);
+    int neighbour;
+    neighbour = stripe ^ (1 << bit_index);
+    if (stripe_taken.exists(neighbour))
+      return -1;
+    stripe_list.push_back(neighbour);
+    stripe_taken[neighbour] = 1'b1;
+    create_stripe(neighbour, 16'($urandom));
+    return neighbour;
+  endfunction
+
   // Version of the next chunk queued for a stripe, counting queued chunks
   bit [15:0] queued_version[int];
 
@@ -1350,6 +1362,8 @@ module ece_tb;
     int        entries[$];
     int        stripe;
     int        other;
+    int        near;
+    int        far;
     int        first_id;
     int        id;
     longint    beats;
@@ -1395,6 +1409,21 @@ module ece_tb;
     void'(send_next(stripe, entries[7]));
     void'(send(stripe, entries[8], done_version + 16'd1));
     wait_host(20000, "replay after eviction");
+
+    // Pairs of stripes one bit apart, resident together, for every bit of
+    // the stripe number
+    for (int bit_index = 0; bit_index < 24; bit_index++) begin
+      near = new_stripe();
+      far  = neighbour_stripe(near, bit_index);
+      check(far >= 0, $sformatf("no free neighbour of stripe %06h at bit %0d", near, bit_index));
+      if (far >= 0) begin
+        void'(send_next(near, pick_entry(entries)));
+        void'(send_next(far, pick_entry(entries)));
+        void'(send_next(near, pick_entry(entries)));
+      end
+    end
+    wait_host(80000, "stripes one bit apart");
+    wait_loads(20000, "stripes one bit apart");
 
     // Completions held back: at most four chunks are taken
     u_host.cpl_hold = 1'b1;
@@ -1747,7 +1776,7 @@ module ece_tb;
       "core_reset": begin limit_cycles = 120000; test_core_reset(); end
       "apb_reset":  begin limit_cycles = 80000;  test_apb_reset();  end
       "evict":      begin limit_cycles = 120000; test_evict();      end
-      "rewrite":    begin limit_cycles = 80000;  test_rewrite();    end
+      "rewrite":    begin limit_cycles = 160000; test_rewrite();    end
       "parity":     begin limit_cycles = 60000;  test_parity();     end
       "cases":      begin limit_cycles = 80000;  test_cases();      end
       "merge":      begin limit_cycles = 80000;  test_merge();      end

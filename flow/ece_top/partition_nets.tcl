@@ -1,6 +1,6 @@
 # ============================================================================
 # partition_nets.tcl
-# Nets across a partition kept free of repeaters
+# Delta pin drivers and nets across a partition kept free of repeaters
 # ============================================================================
 #
 # Sourced after global placement, ahead of the repair that buffers long
@@ -18,6 +18,78 @@
 
 set ::partition_net_margin_um 5.0
 set ::partition_net_pins      4
+
+# ----------------------------------------------------------------------------
+# Drivers at the XOR partition's delta pins
+# ----------------------------------------------------------------------------
+# The partition's delta outputs are built for its own 5 fF output load, and
+# the 200 um run down to the delta stages reached 0.32 to 0.76 ns of slew at
+# 689 stage inputs in sign-off run 3 (runs/ece_top/fifth_build.rst). Each
+# delta pin therefore drives one strong buffer set just outside the
+# partition's edge, which then drives the run on M7.
+set ::partition_drive_buses  {u_xor/delta1 u_xor/delta2 u_xor/delta3}
+set ::partition_drive_master BUFx6f_ASAP7_75t_R
+set ::partition_drive_gap_um 1.0
+
+proc partition_drive_insert {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDefUnits]
+  set gap    [expr {round($::partition_drive_gap_um * $dbu)}]
+  set master [[ord::get_db] findMaster $::partition_drive_master]
+  if {$master eq "NULL"} {
+    utl::error FLW 986 "No master $::partition_drive_master."
+  }
+
+  set inserted 0
+  foreach bus $::partition_drive_buses {
+    lassign [split $bus /] name pin
+    set partition [$block findInst $name]
+    if {$partition eq "NULL"} {
+      utl::error FLW 986 "No partition instance $name."
+    }
+    set box [$partition getBBox]
+    set count 0
+    foreach iterm [$partition getITerms] {
+      if {![string match "$pin\\\[*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+
+      # Just outside the partition edge nearest the pin
+      lassign [$iterm getAvgXY] found x y
+      set edges [list \
+        [expr {$x - [$box xMin]}] [list [expr {[$box xMin] - $gap}] $y] \
+        [expr {[$box xMax] - $x}] [list [expr {[$box xMax] + $gap}] $y] \
+        [expr {$y - [$box yMin]}] [list $x [expr {[$box yMin] - $gap}]] \
+        [expr {[$box yMax] - $y}] [list $x [expr {[$box yMax] + $gap}]]]
+      set best ""
+      foreach {distance place} $edges {
+        if {$best eq "" || $distance < $best} {
+          set best  $distance
+          set where $place
+        }
+      }
+
+      set index  [expr {$inserted + $count}]
+      set buffer [odb::dbInst_create $block $master "partition_drive_$index"]
+      set stub   [odb::dbNet_create $block "partition_drive_${index}_net"]
+      $iterm disconnect
+      $iterm connect $stub
+      [$buffer findITerm A] connect $stub
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}$where
+      $buffer setPlacementStatus PLACED
+      $net setDoNotTouch 1
+      incr count
+    }
+    if {$count == 0} {
+      utl::error FLW 987 "No connected pin of $bus."
+    }
+    incr inserted $count
+  }
+  global_connect
+  utl::info FLW 988 "Gave $inserted partition delta pins a driver at the partition edge."
+}
 
 proc partition_nets_mark {} {
   set block  [ord::get_db_block]
@@ -80,4 +152,5 @@ proc partition_nets_mark {} {
   utl::info FLW 985 "Marked $marked nets across a partition dont_touch."
 }
 
+partition_drive_insert
 partition_nets_mark

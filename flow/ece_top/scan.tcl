@@ -102,9 +102,61 @@ proc scan_clock_port {inst} {
 # Chain order
 # ----------------------------------------------------------------------------
 # The core clock's flops are cut into one stripe a chain by x, each run up
-# its left half and down its right half (scan_serpentine). The APB clock's
-# few flops lie together by the APB pins, so they open chain 0, ahead of a
-# lockup latch, and that chain takes as many fewer core flops.
+# its left half and down its right half. The APB clock's few flops lie
+# together by the APB pins, so they open chain 0, ahead of a lockup latch,
+# and that chain takes as many fewer core flops.
+#
+# Within each 5 um band the chain takes the flops of one clock net at a
+# time, each group in turn from alternate ends. Ordered by x alone, the
+# chain passed between flops of different clock gates at almost every
+# link, because the flush FIFO's and the ingress registers' entries lie
+# interleaved. Each such shift path then needed hold buffers for the skew
+# between two gate copies: 1,706 of them sat among the flush FIFO's lanes
+# in the fifth build, where the router's markers concentrated
+# (runs/ece_top/fifth_build.rst).
+proc scan_gate_serpentine {flops band descending} {
+  set rows [dict create]
+  foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend rows [expr {int($y / $band)}] $flop
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {$descending} {
+    set keys [lreverse $keys]
+  }
+
+  set order    {}
+  set leftward 0
+  foreach key $keys {
+    set groups [dict create]
+    foreach flop [dict get $rows $key] {
+      set net [[[lindex $flop 0] findITerm CLK] getNet]
+      dict lappend groups [$net getName] $flop
+    }
+    set items {}
+    dict for {name members} $groups {
+      set sum 0.0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 1]}]
+      }
+      lappend items [list [expr {$sum / [llength $members]}] [lsort -real -index 1 $members]]
+    }
+    set items [lsort -real -index 0 $items]
+    if {$leftward} {
+      set items [lreverse $items]
+    }
+    foreach item $items {
+      set members [lindex $item 1]
+      if {$leftward} {
+        set members [lreverse $members]
+      }
+      lappend order {*}$members
+      set leftward [expr {!$leftward}]
+    }
+  }
+  return $order
+}
+
 proc top_scan_chains {count band} {
   set block   [ord::get_db_block]
   set domains [dict create]
@@ -137,8 +189,8 @@ proc top_scan_chains {count band} {
     incr first $size
     set half   [expr {[llength $stripe] / 2}]
     set order  [concat \
-      [scan_serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 0] \
-      [scan_serpentine [lrange $stripe $half end] $band 1]]
+      [scan_gate_serpentine [lrange $stripe 0 [expr {$half - 1}]] $band 0] \
+      [scan_gate_serpentine [lrange $stripe $half end] $band 1]]
     if {$k == 0} {
       set order [concat $others $order]
     }

@@ -46,10 +46,17 @@ scan_buffer_enable
 top_enable_tree scan_enable 32 BUFx4f_ASAP7_75t_R 12 BUFx12f_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
+
+# Nets that are constant in the functional mode get no slew in it, so the
+# repair sees them only with test_mode free too. The reset branches' bypass
+# inputs, which run to every branch across the L, reached 4.1 ns of slew in
+# sign-off run 3 (runs/ece_top/fifth_build.rst).
 unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
 repair_design_helper
 utl::info FLW 912 "Slew violations after repair: [sta::max_slew_violation_count]."
 set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # ----------------------------------------------------------------------------
 # Setup repair
