@@ -465,7 +465,7 @@ credits return a cycle after each pop. The service flag then drops every
 few cycles and a window closes after about three, so full 64-cycle windows
 occur only while flush READs are pending as well (``evict`` run). The merge
 figures of the table above are therefore optimistic by up to a factor of
-two. The measured cost of a miss is 250 cycles (``bench_miss_cost_cycles`` in
+two. The measured cost of a miss is 256 cycles (``bench_miss_cost_cycles`` in
 the sign-off record).
 
 7 Ordering rules
@@ -621,6 +621,13 @@ partition, with outputs tied low until insertion. Scan flops are inserted
 after floorplan by an odb script, because the flow's scan replacement does
 not support ASAP7. The chain lengths come from the scan insertion runs, and
 every chain is checked by a scan shift simulation at 100 MHz.
+
+The top's chains are stitched after global placement. Each chain takes a
+stripe of the core by x and runs through it in bands 5 um high, and within
+a band it takes the flops of one clock net at a time. A shift path between
+flops behind different clock gates needs hold buffers for the skew between
+the gates, so the chains change clock net as rarely as the placement
+allows.
 
 Clock gates are ASAP7 ICG cells behind the ``ece_clock_gate`` wrapper, with
 their test enable driven by ``scan_en``. They gate the wide registers that
@@ -824,7 +831,9 @@ legalized into the nearest strip, which pulls its bus off its course. A
 two-point net on a partition pin whose pins lie across a partition in y
 (the delta buses to the stages, the slices' flush data) is therefore left
 unbuffered and runs straight on M7, which covers the 200 um over a slice in
-about 40 ps.
+about 40 ps. The XOR partition's delta outputs are sized for its own 5 fF
+output load, so each delta pin drives one BUFx6f placed just outside the
+partition's edge, and that buffer drives the run.
 
 The ``ing_old`` and ``ing_new`` pins (512) are on the west edge beside
 ``u_xor``, whose delta needs both. The descriptor, handshake and completion

@@ -12,7 +12,7 @@ slice's worst routed path ran through its data decode), and the XOR
 partition's input register no longer sits behind a clock gate enabled
 straight from its port (the gate's enable missed the port budget). After
 freeze an RTL change needs a reason from a report, a review or a failing
-test. Two such changes have been made. Commit 2a6a9af loads the flush
+test. Three such changes have been made. Commit 2a6a9af loads the flush
 arbiter's capture register every cycle, because its clock gate's enable
 missed its gating check by 207 ps after the top's clock tree
 (``ece_top/cts.rst``), and the top's figures below are from after it. The
@@ -21,11 +21,22 @@ load port's request register then gained a skid register, so that
 placement of the top failed 106 endpoints by up to 926 ps on paths from
 that input into the issue logic in the south strip
 (``ece_top/third_pass.rst``). The port's protocol and request order are
-unchanged.
+unchanged. In the fifth build the skid register's valid bit, which held
+issue back, formed a loop through the issue logic to the skid and port
+registers' enables, and sign-off run 3 failed it by 1,029.3 ps
+(``ece_top/fifth_build.rst``). Commit c9297c8 therefore issues each load
+request against one of two credits, one for each place in the port and
+skid registers, through an issue register of its own, and the credit
+returns one cycle after the request leaves the port. The same commit gives
+the load port copies of EPOCH and the base registers, whose paths from the
+register file failed by up to 454 ps and 500 ps. Both registers change only
+while the engine is disabled and idle, which the register file enforces
+(interface, section 6.8). The measured cost of a miss rose from 250 to 256
+cycles.
 
-Coverage runs in CI from freeze (``signoff run --only coverage``: 772 of
-772 lines and 287 of 288 branches with the skid register, the missed branch
-being the test-mode bypass of the reset synchronizer).
+Coverage runs in CI from freeze (``signoff run --only coverage``: 791 of
+791 lines and 291 of 292 branches with the request credits, the missed
+branch being the test-mode bypass of the reset synchronizer).
 
 The synthesized sizes of each level are given below, from the synthesis
 reports of the builds recorded in ``ece_slice/freeze.rst``,
@@ -79,8 +90,14 @@ Mutant survivors after freeze
 The mutant draws of the three sign-off configurations left twelve
 survivors before freeze. The testbench now catches ten of them, with
 coupling faults in the macro models, a ``march`` run and sharper ``evict``
-and ``parity`` runs, each seen in a mutant run of its configuration. Two
-remain, and both are judged equivalent by reasoning, with no proof run:
+and ``parity`` runs, each seen in a mutant run of its configuration. The
+top's draw after the request credits left one more, bit 14 of slot 2's
+stripe stuck at 0 in the directory compare. The design stays correct under
+it, since the false miss only loads the stripe again after its flush, so
+the ``rewrite`` run now gives every slot a stripe of nearly all ones and
+requires that its next chunk hit without a load request. The mutant run of
+the top's configuration then catches it. Two survivors remain, and both
+are judged equivalent by reasoning, with no proof run:
 
 - ``u_flush_arbiter.version`` loaded every cycle (``flush_start`` stuck at
   1). The sequencer changes the flush stripe and version only in the cycle

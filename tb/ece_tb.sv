@@ -479,16 +479,14 @@ module ece_tb;
     return stripe;
   endfunction
 
-  // A stripe one bit away from a given one, or -1 where that one is taken
-  function automatic int neighbour_stripe(int stripe, int bit_index);
-    int neighbour;
-    neighbour = stripe ^ (1 << bit_index);
-    if (stripe_taken.exists(neighbour))
+  // A stripe of a given number, or -1 where that number is taken
+  function automatic int fixed_stripe(int stripe);
+    if (stripe_taken.exists(stripe))
       return -1;
-    stripe_list.push_back(neighbour);
-    stripe_taken[neighbour] = 1'b1;
-    create_stripe(neighbour, 16'($urandom));
-    return neighbour;
+    stripe_list.push_back(stripe);
+    stripe_taken[stripe] = 1'b1;
+    create_stripe(stripe, 16'($urandom));
+    return stripe;
   endfunction
 
   // Version of the next chunk queued for a stripe, counting queued chunks
@@ -1364,6 +1362,8 @@ module ece_tb;
     int        other;
     int        near;
     int        far;
+    int        ones[$];
+    int        requests;
     int        first_id;
     int        id;
     longint    beats;
@@ -1414,7 +1414,7 @@ module ece_tb;
     // the stripe number
     for (int bit_index = 0; bit_index < 24; bit_index++) begin
       near = new_stripe();
-      far  = neighbour_stripe(near, bit_index);
+      far  = fixed_stripe(near ^ (1 << bit_index));
       check(far >= 0, $sformatf("no free neighbour of stripe %06h at bit %0d", near, bit_index));
       if (far >= 0) begin
         void'(send_next(near, pick_entry(entries)));
@@ -1424,6 +1424,32 @@ module ece_tb;
     end
     wait_host(80000, "stripes one bit apart");
     wait_loads(20000, "stripes one bit apart");
+
+    // Stripes of nearly all ones take the slots, in three rounds whose zero
+    // bits differ, so that every bit of each slot's stripe compare is seen
+    // at 1. A round holds one stripe fewer than the slots, because the
+    // sequencer keeps one slot clean and free. Each stripe is then resident,
+    // and its next chunk must hit and load nothing.
+    for (int round = 0; round < 3; round++) begin
+      ones.delete();
+      for (int k = 0; k < num_slots - 1; k++) begin
+        near = fixed_stripe(24'hFF_FFFF ^ (1 << (8 * round + k)));
+        check(near >= 0, $sformatf("stripe of nearly all ones %0d in round %0d is taken", k, round));
+        if (near >= 0)
+          ones.push_back(near);
+      end
+      foreach (ones[k])
+        void'(send_next(ones[k], pick_entry(entries)));
+      wait_host(40000, "stripes of nearly all ones");
+      wait_loads(20000, "stripes of nearly all ones");
+      requests = u_ddr.requests;
+      foreach (ones[k])
+        void'(send_next(ones[k], pick_entry(entries)));
+      wait_host(20000, "hits on stripes of nearly all ones");
+      wait_loads(20000, "hits on stripes of nearly all ones");
+      check(u_ddr.requests == requests, $sformatf("%0d load requests in round %0d of hits on resident stripes",
+                                                  u_ddr.requests - requests, round));
+    end
 
     // Completions held back: at most four chunks are taken
     u_host.cpl_hold = 1'b1;
