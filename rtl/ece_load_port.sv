@@ -198,30 +198,39 @@ module ece_load_port (
   // ----------------------------------------------------------------------------
 
   // The controller answers in request order, so the list is a FIFO and only
-  // its head can match a load beat.
+  // its head can match a load beat. The list stands by the load pins and is
+  // written from the issue register. Issue keeps a count of its own, which
+  // learns of a retire one cycle late, so no path runs between the issue
+  // logic and the match logic.
   logic [2:0] pending_slot [OUTSTANDING];
   logic [2:0] pending_kind [OUTSTANDING];
   logic [2:0] pending_write;
   logic [2:0] pending_read;
+  logic [3:0] pending_count;
   logic [6:0] pending_beat;
   logic       retire;
+  logic       retire_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_write     <= '0;
       pending_read      <= '0;
+      pending_count     <= '0;
+      retire_q          <= 1'b0;
       outstanding_count <= '0;
     end else begin
-      pending_write     <= pending_write + {2'b0, issue};
+      pending_write     <= pending_write + {2'b0, issue_valid_q};
       pending_read      <= pending_read + {2'b0, retire};
-      outstanding_count <= outstanding_count + {3'b0, issue} - {3'b0, retire};
+      pending_count     <= pending_count + {3'b0, issue_valid_q} - {3'b0, retire};
+      retire_q          <= retire;
+      outstanding_count <= outstanding_count + {3'b0, issue} - {3'b0, retire_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      pending_slot[pending_write] <= issue_slot;
-      pending_kind[pending_write] <= request_kind;
+    if (issue_valid_q) begin
+      pending_slot[pending_write] <= issue_tag_q[5:3];
+      pending_kind[pending_write] <= issue_tag_q[2:0];
     end
   end
 
@@ -249,7 +258,7 @@ module ece_load_port (
 
   // A beat that does not carry the head's tag leaves the port without a
   // credit. A matching beat waits in the port register for a credit.
-  assign match           = port_valid && (outstanding_count != 4'd0) && (port_tag == {epoch, head_slot, head_kind});
+  assign match           = port_valid && (pending_count != 4'd0) && (port_tag == {epoch, head_slot, head_kind});
   assign move            = port_valid && (!match || (credit != 2'd0));
   assign take            = move && match;
   assign retire          = take && ((head_kind == KIND_RECORD) || (pending_beat == 7'd127));

@@ -17,12 +17,22 @@ source $::env(TOP_FLOW_DIR)/outline.tcl
 # ----------------------------------------------------------------------------
 # Side, port bus, register name pattern. A register's last index names its
 # port bit (names keep the netlist's escapes, as in port_data\[5\]); a bus
-# given with a bit takes every register of the pattern.
+# given with a bit, or a one-bit port, takes every register of the pattern.
+#
+# The load port's match state (the outstanding request list, the merge
+# credits and the epoch copy) goes with ld_ready. Left free, placement drew
+# it to the merge entries in the south strip's west end, 490 um from the
+# load pins, and ld_valid reached ready_q through it at -400.7 ps in the
+# sixth placement (runs/ece_top/sixth_build.rst).
 set ::port_registers {
   notch ld_data       u_load_port.port_data*
   notch ld_tag        u_load_port.port_tag*
   notch ld_valid      u_load_port.port_valid*
   notch ld_ready      u_load_port.ready_q*
+  notch ld_ready      u_load_port.pending_*
+  notch ld_ready      u_load_port.credit*
+  notch ld_ready      u_load_port.pop_q*
+  notch ld_ready      u_load_port.epoch*
   notch ld_req_addr   u_load_port.ld_req_addr*
   notch ld_req_tag    u_load_port.ld_req_tag*
   notch ld_req_valid  u_load_port.request_valid_q*
