@@ -12,7 +12,7 @@ slice's worst routed path ran through its data decode), and the XOR
 partition's input register no longer sits behind a clock gate enabled
 straight from its port (the gate's enable missed the port budget). After
 freeze an RTL change needs a reason from a report, a review or a failing
-test. Three such changes have been made. Commit 2a6a9af loads the flush
+test. Four such changes have been made. Commit 2a6a9af loads the flush
 arbiter's capture register every cycle, because its clock gate's enable
 missed its gating check by 207 ps after the top's clock tree
 (``ece_top/cts.rst``), and the top's figures below are from after it. The
@@ -32,10 +32,16 @@ the load port copies of EPOCH and the base registers, whose paths from the
 register file failed by up to 454 ps and 500 ps. Both registers change only
 while the engine is disabled and idle, which the register file enforces
 (interface, section 6.8). The measured cost of a miss rose from 250 to 256
-cycles.
+cycles. In the sixth placement the outstanding request list and the merge
+credits lay beside the merge entries in the south strip's west end, and
+``ld_valid`` reached ``ready_q`` through them at -400.7 ps
+(``ece_top/sixth_build.rst``). Commit f797a91 writes the list from the
+issue register, matches load beats against a count of its own, and leaves
+issue a count that learns of each retire one cycle late, so that the list
+can stand by the load pins with no path to the issue logic.
 
-Coverage runs in CI from freeze (``signoff run --only coverage``: 791 of
-791 lines and 291 of 292 branches with the request credits, the missed
+Coverage runs in CI from freeze (``signoff run --only coverage``: 795 of
+795 lines and 291 of 292 branches with the request credits, the missed
 branch being the test-mode bypass of the reset synchronizer).
 
 The synthesized sizes of each level are given below, from the synthesis
