@@ -124,8 +124,8 @@ ece_top-grt: ece_top-cts
 # the flow's antenna repair after detailed routing would route the whole top
 # again, so the antennas are judged by the sign-off run alone.
 #
-# The detailed route takes the partitions' hand-off abstracts, with their
-# M6 obstruction, in place of the global route's copies.
+# The detailed route takes the obstructions of the partitions' hand-off
+# abstracts that the global route's copies leave out (their M6 obstruction).
 TOP_HANDOFF_LEFS = $(subst _route.lef,.lef,$(call setting,ece_top,ADDITIONAL_LEFS))
 
 ece_top-route: ece_top-grt
