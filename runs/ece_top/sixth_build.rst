@@ -32,9 +32,9 @@ Each change answers a finding of the fifth build or of sign-off run 3:
   and it reached 4.1 ns of slew in run 3.
 - The top's chains take the flops of one clock net at a time within each
   5 um band (``flow/ece_top/scan.tcl``). Of the fifth build's 6,880 hold
-  buffers, most sat on shift paths, 1,706 of them on the flush FIFO's
-  entries among its lanes (x 250 to 360 um, y under 32 um), where the
-  router's markers concentrated. Ordered by x alone, the chains changed
+  buffers, 4,687 sat on shift paths (their last load a scan input), 1,706
+  of them on the flush FIFO's entries among its lanes (x 250 to 360 um, y
+  under 32 um), where the router's markers concentrated. Ordered by x alone, the chains changed
   clock net at 3,233 of 7,534 links on the fifth placement, and at 340 when
   grouped, for 19% more chain wire (13.8 to 16.4 mm).
 - The detailed route completes the global route's partition masters with
@@ -112,13 +112,68 @@ of 30 repeaters, each driving two loads, along the 256 registers, about
 450 ps in all. That select needs a register near the input registers, or
 a buffer tree, before the top can close.
 
-4 Open
+4 Tree
 ------
 
-- The sixth build's tree, global route, route and final stages and the
-  seventh build's tree and global route follow in this record as they
-  finish; the setup repair of the tree stage gained nothing in 300 moves
-  on the sixth build (-421.4 to -360.8 ps in its first ten moves, then
-  flat).
+The sixth build's tree stage, against the fifth's:
+
+=============================== ============== ==============
+Figure                          Fifth          Sixth
+=============================== ============== ==============
+hold endpoints before repair    7,543          6,294
+hold buffers after the stage    6,880          5,661
+hold repair time                61 min         12 min
+hold WNS at FF after the stage  -11.2 ps       -1.1 ps
+slew misses after the repair    1,075          289
+setup WNS at SS                 -468.8 ps      -448.4 ps
+setup TNS at SS                 -100,908 ps    -147,100 ps
+cells                           41,334         40,904
+=============================== ============== ==============
+
+With the chains grouped by clock net, the hold repair found 1,249 fewer
+failing endpoints, the stage ended with 1,219 fewer hold buffers, and the
+repair ended within 1.1 ps of its margin in a fifth of the time instead of
+stalling on one endpoint. Shift paths still take 3,300 of the 5,661
+hold buffers (counted on the global route database, against 4,687 of
+6,880). The gate copies and the tree's leaf clusters, which are formed
+after the stitch, may split the chains' runs again; that was not examined.
+The repair after the
+tree, with ``test_mode`` free, left 289 slew misses against 1,075. The
+setup repair that precedes the hold repair took 74 minutes for 300 moves
+and gained nothing after its first ten (-421.4 to -360.8 ps). The worst
+paths after the tree are ``ld_valid`` to ``port_valid`` and ``ready_q``
+(-448.4 ps, section 3) and the ingress descriptor through the hold stage's
+grant to the ``in_new`` registers (-343.0 ps).
+
+5 Global route
+--------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M3             2480303        430442           17.35%             0 /  3 / 375
+   M4             2100525        437688           20.84%             4 /  0 / 1173
+   M6             1390867        278675           20.04%             7 /  0 / 6706
+   Total         13597730       2348237           17.27%            13 /  7 / 8628
+
+   setup WNS slow   -583.8 ps        (fifth build -760.7 ps)
+   setup TNS slow   -231390.9 ps     (fifth build -233329.2 ps)
+   hold WNS fast    -42.3 ps         (fifth build -39.2 ps)
+
+The overflow falls from 9,578 to 8,628, and the band of vertical overflow
+along the flush FIFO in the south strip is gone. What remains lies in the
+west strip beside ``u_slice1`` (horizontal, M6), in the southwest corner
+(vertical) and in the channel where ``u_xor`` meets ``u_slice1``:
+
+.. image:: grt_sixth_build_congestion.png
+   :width: 60%
+
+6 Open
+------
+
+- The sixth build's detailed route and final stages and the seventh
+  build's tree and global route follow in this record as they finish.
+- The tree stage's setup repair gains nothing on the top and takes over
+  an hour.
 - No sign-off run was made on either build.
 - The XOR partition's three misses are unchanged.
