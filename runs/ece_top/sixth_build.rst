@@ -168,11 +168,47 @@ west strip beside ``u_slice1`` (horizontal, M6), in the southwest corner
 .. image:: grt_sixth_build_congestion.png
    :width: 60%
 
-6 Open
+6 Seventh build's tree and global route
+---------------------------------------
+
+The seventh build ran through global route on the same flow:
+
+=============================== ============== ==============
+Figure                          Sixth          Seventh
+=============================== ============== ==============
+tree: setup WNS at SS           -448.4 ps      -247.1 ps
+tree: setup TNS at SS           -147,100 ps    -176,689 ps
+tree: hold WNS at FF            -1.1 ps        -18.2 ps
+tree: hold buffers              5,661          5,301
+tree: slew misses after repair  289            287
+tree: stage time                about 2 h      32 min
+global route: overflow          8,628          9,462
+global route: setup WNS         -583.8 ps      -414.6 ps
+global route: setup TNS         -231,391 ps    -316,004 ps
+global route: hold WNS at FF    -42.3 ps       -34.2 ps
+=============================== ============== ==============
+
+The load port's match paths are gone from the worst list. At global route
+the worst paths run from the core reset synchronizer to the register
+file's base registers (-414.6 ps), through the reset mux, a chain of 19
+repeaters across the L (about 1.1 ns), and the registers' reset gates. The
+total is dominated by the hold stage's ``issue_merge`` select into the 256
+``in_new`` registers (section 3) and by the reset's fanout. The overflow
+lies where the sixth build's does, with a small addition in the notch
+strip beside the load pins, where the outstanding list now stands:
+
+.. image:: grt_seventh_build_congestion.png
+   :width: 60%
+
+7 Open
 ------
 
-- The sixth build's detailed route and final stages and the seventh
-  build's tree and global route follow in this record as they finish.
+- The sixth build's detailed route and final stages follow in this record
+  as they finish. The seventh build stops at global route.
+- The core reset's synchronous fanout needs a pipelined distribution of
+  equal depth to every unit, and the ``issue_merge`` select a register or
+  a buffer tree at the ``in_new`` registers, before the top can close
+  setup. Both are RTL or flow changes not yet made.
 - The tree stage's setup repair gains nothing on the top and takes over
   an hour.
 - No sign-off run was made on either build.
