@@ -123,6 +123,19 @@ ece_top     that placement, tree         -468.8    -100,908 -11.2      n/a      
 ece_top     that tree, global route      -760.7    -233,329 -39.2      9,578    n/a   7,356        ``ece_top/fifth_build.rst``
 ece_top     routed (three passes), GDS,  -1,029.3  -339,300 -38.9      n/a      26813 7,356        ``ece_top/fifth_build.rst``
             sign-off run 3
+ece_slice   request credit RTL, sign-off +10.5     0        +11.4      0        0     1,826        ``ece_top/sixth_build.rst``
+            run (PASS)
+ece_xor     request credit RTL, sign-off +5.7      n/a      -8.9       0        0     3,761        ``ece_top/sixth_build.rst``
+            run 5 (three misses)
+ece_top     sixth build: request         -400.7    -29,752  -4.0       n/a      n/a   6,055        ``ece_top/sixth_build.rst``
+            credits, chains by clock
+            net, placement
+ece_top     that placement, tree         -448.4    -147,100 -1.1       n/a      n/a   7,212        ``ece_top/sixth_build.rst``
+ece_top     that tree, global route      -583.8    -231,391 -42.3      8,628    n/a   7,342        ``ece_top/sixth_build.rst``
+ece_top     seventh build: request list  -198.9    -99,014  -1.9       n/a      n/a   6,105        ``ece_top/sixth_build.rst``
+            at the load pins, placement
+ece_top     that placement, tree         -247.1    -176,689 -18.2      n/a      n/a   7,289        ``ece_top/sixth_build.rst``
+ece_top     that tree, global route      -414.6    -316,004 -34.2      9,462    n/a   7,418        ``ece_top/sixth_build.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

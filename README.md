@@ -18,36 +18,38 @@ four columns, one logic channel a bank, ports on the south edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 412e632
-(runs/freeze.rst), with two changes since, each for a report. Both partitions are
+(runs/freeze.rst), with four changes since, each for a report. Both partitions are
 routed to GDS from the frozen RTL. The slice's whole sign-off run gives
-SIGNOFF PASS and is recorded in `runs/signoff.csv` (runs/ece_slice/freeze.rst).
-The XOR partition's fourth run passed DRC, LVS, routing and every check but
-three: hold at its input registers (-8.9 ps at FF), the slew limit on one
-net of 91 loads, and one output register 1.4 ps past the port skew limit
-(runs/ece_xor/freeze.rst).
+SIGNOFF PASS on the RTL of commit c9297c8 and is recorded in
+`runs/signoff.csv`. The XOR partition's fifth run, on the same RTL, passed
+DRC, LVS, routing and every check but three: hold at its input registers
+(-8.9 ps at FF), the slew limit on one net of 91 loads, and one output
+register 1.4 ps past the port skew limit (runs/ece_xor/freeze.rst,
+runs/ece_top/sixth_build.rst).
 
-The top's latest routed build is its fifth (runs/ece_top/fifth_build.rst),
-made from the current RTL, with a skid register behind the load request
-port, and the current flow: a reset branch for each port gate and partition
-reset pin, chains that keep each synchronizer's two stages together, the
-partitions' hand-off abstracts in the detailed route, and a denser supply
-mesh. Its global route overflows by 9,578 and its detailed route ends its
-three passes at 26,813 markers, most of them in the south strip along the
-flush FIFO. Sign-off run 3 of that build finds no crossing or static drop
-miss (1.45% VDD, 1.77% VSS against 2.5%; both checks failed only on their
-then pending rows, now removed), passes equivalence, structure and the
-function checks, and is open on setup (-1,029.3 ps at SS, from the load
-request skid register through the issue logic), output setup (-248.8 ps),
-hold (-38.9 ps at FF), port skew (94.7 ps), slew, macros, routing, LVS
-shorts, DRC (18 of 21 deck items) and levels. On its
-netlists, with both partitions' final netlists, the scan shift run (all 24
-chains), the four-state run (0 unknown control outputs), the gate-level
-BIST count (5,126 cycles, all 33 macros pass), the SLVT share (7.3%) and
-the floorplan check pass. Flat timing misses setup by 1,029.3 ps and
-hold by 49.3 ps at FF. The
-second build (runs/ece_top/second_pass.rst) missed setup by less (-585.7
-ps) but routed far worse (45,503 markers after two passes). The top's ECO
-round is left out until it routes clean.
+The top's latest routed build with a whole sign-off run is its fifth
+(runs/ece_top/fifth_build.rst). Sign-off run 3 of that build finds no
+crossing or static drop miss (1.45% VDD, 1.77% VSS against 2.5%), passes
+equivalence, structure and the function checks, and is open on setup
+(-1,029.3 ps at SS, from the load request skid register through the issue
+logic), output setup (-248.8 ps), hold (-38.9 ps at FF), port skew (94.7
+ps), slew, macros, routing, LVS shorts, DRC (18 of 21 deck items) and
+levels. On its netlists, with both partitions' final netlists, the scan
+shift run (all 24 chains), the four-state run (0 unknown control outputs),
+the gate-level BIST count (5,126 cycles, all 33 macros pass), the SLVT
+share (7.3%) and the floorplan check pass. Flat timing misses setup by
+1,029.3 ps and hold by 49.3 ps at FF.
+
+The sixth and seventh builds (runs/ece_top/sixth_build.rst) take the
+answers to run 3: load requests issued against credits, the outstanding
+request list at the load pins (seventh build, the current RTL), a driver at
+each XOR delta pin, slew repair with `test_mode` free, chains that take one
+clock net at a time, and partition masters completed in place for the
+detailed route. At global route the seventh build misses setup by 414.6 ps
+(fifth build 760.7 ps) and overflows by 9,462; the sixth build's tree needed
+5,661 hold buffers against 6,880, and its global route no longer overflows
+along the flush FIFO. Neither has a sign-off run yet. The top's ECO round
+is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
