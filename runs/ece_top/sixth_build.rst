@@ -168,7 +168,35 @@ west strip beside ``u_slice1`` (horizontal, M6), in the southwest corner
 .. image:: grt_sixth_build_congestion.png
    :width: 60%
 
-6 Seventh build's tree and global route
+6 Sixth build's detailed route
+------------------------------
+
+The detailed route ran its three passes on the sixth build's global route,
+with the partition masters completed in place:
+
+.. code-block:: text
+
+   [INFO FLW-0999] Added 2 hand-off obstructions to the partition masters.
+   [INFO DRT-0199]   Number of violations = 36194.
+   [INFO DRT-0199]   Number of violations = 12622.
+   [INFO DRT-0199]   Number of violations = 8847.
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0    366     16    485     15    358      7    115     22   1281      4     89
+   eolKeepOut           0   1113      0    631      0    902      0    545      0    206      0     12
+
+The passes end at 8,847 markers against the fifth build's 26,813. Of the
+report's 8,847 boxes, 5,339 lie in the south strip, 3,821 of them between
+x 250 and 350 um (19,403 in the fifth build), 947 in the west strip beside
+``u_slice1`` and 2,348 over ``u_slice1``, most of those near its west
+edge (1,889 in the square from x 0 to 50 and y 50 to 100 um). M6 shorts
+(1,281) now lead. All but 30 lie over ``u_slice1`` between x 19 and 33 um,
+on delta bus nets (``u_delta1_stage.d`` and the like) that turn on M6
+inside the slice's south edge, against its M6 obstruction (404), the top's
+supply straps (383) and each other (494). The global route, which reads
+the partition copies and the top's own M6 obstruction, led them there.
+
+7 Seventh build's tree and global route
 ---------------------------------------
 
 The seventh build ran through global route on the same flow:
@@ -200,11 +228,11 @@ strip beside the load pins, where the outstanding list now stands:
 .. image:: grt_seventh_build_congestion.png
    :width: 60%
 
-7 Open
+8 Open
 ------
 
-- The sixth build's detailed route and final stages follow in this record
-  as they finish. The seventh build stops at global route.
+- The sixth build's final stage follows in this record if it finishes.
+  The seventh build stops at global route.
 - The core reset's synchronous fanout needs a pipelined distribution of
   equal depth to every unit, and the ``issue_merge`` select a register or
   a buffer tree at the ``in_new`` registers, before the top can close
