@@ -196,7 +196,22 @@ inside the slice's south edge, against its M6 obstruction (404), the top's
 supply straps (383) and each other (494). The global route, which reads
 the partition copies and the top's own M6 obstruction, led them there.
 
-7 Seventh build's tree and global route
+7 Sixth build's final database
+------------------------------
+
+The final stage wrote the sixth build's database and GDS. Its partition
+masters are one per partition, each with the hand-off abstract's 12
+obstructions. Sign-off's macros check alone was run on it:
+
+.. code-block:: text
+
+   FAIL  macros       11 of 12 items passed, 143 s
+           fail pending/*: nothing fails under the pending row ece_top:macros: remove the row
+
+Every comparison passes, and the pending row for macros is removed. No
+other sign-off check was run on this build.
+
+8 Seventh build's tree and global route
 ---------------------------------------
 
 The seventh build ran through global route on the same flow:
@@ -228,16 +243,22 @@ strip beside the load pins, where the outstanding list now stands:
 .. image:: grt_seventh_build_congestion.png
    :width: 60%
 
-8 Open
+9 Open
 ------
 
-- The sixth build's final stage follows in this record if it finishes.
-  The seventh build stops at global route.
+- The seventh build stops at global route. It is the build at the current
+  RTL, and its detailed route, final stage and a whole sign-off run come
+  next, after both partitions' runs are made again on that RTL.
 - The core reset's synchronous fanout needs a pipelined distribution of
   equal depth to every unit, and the ``issue_merge`` select a register or
   a buffer tree at the ``in_new`` registers, before the top can close
   setup. Both are RTL or flow changes not yet made.
-- The tree stage's setup repair gains nothing on the top and takes over
-  an hour.
-- No sign-off run was made on either build.
+- The tree stage's setup repair gains nothing on the top and took 74
+  minutes in the sixth build (158 seconds in the seventh).
+- No whole sign-off run was made on either build, so slew, hold, port
+  skew, DRC, LVS and routing are judged only by the flow's own reports
+  here. The sixth build's final timing report and clock report, the own
+  scripts and flat timing were not run on it before this record.
+- The 1,281 M6 shorts over ``u_slice1`` (section 6) need the delta buses'
+  turn kept out of the slice, in the global route or by a blockage.
 - The XOR partition's three misses are unchanged.
