@@ -132,6 +132,8 @@ ece_top     sixth build: request         -400.7    -29,752  -4.0       n/a      
             net, placement
 ece_top     that placement, tree         -448.4    -147,100 -1.1       n/a      n/a   7,212        ``ece_top/sixth_build.rst``
 ece_top     that tree, global route      -583.8    -231,391 -42.3      8,628    n/a   7,342        ``ece_top/sixth_build.rst``
+ece_top     that route (three passes),   -799.1    -313,175 -42.7      n/a      8847  7,342        ``ece_top/sixth_build.rst``
+            final, GDS
 ece_top     seventh build: request list  -198.9    -99,014  -1.9       n/a      n/a   6,105        ``ece_top/sixth_build.rst``
             at the load pins, placement
 ece_top     that placement, tree         -247.1    -176,689 -18.2      n/a      n/a   7,289        ``ece_top/sixth_build.rst``

@@ -199,9 +199,29 @@ the partition copies and the top's own M6 obstruction, led them there.
 7 Sixth build's final database
 ------------------------------
 
-The final stage wrote the sixth build's database and GDS. Its partition
-masters are one per partition, each with the hand-off abstract's 12
-obstructions. Sign-off's macros check alone was run on it:
+The final stage wrote the sixth build's database and GDS, and its checks
+passed (``CHECKS PASSED after final``, top chains 1912/1913/1912/1913). Its
+report, on the stage's extracted parasitics:
+
+.. code-block:: text
+
+   cells            41419
+   hold buffers     5661
+   cell area        7341.5 um2
+   setup WNS slow   -799.1 ps
+   setup TNS slow   -313174.6 ps
+   hold WNS fast    -42.7 ps
+   hold TNS fast    -1889.8 ps
+
+The fifth build's final stage read -1,029.3 ps and -38.9 ps. The worst
+path is the load port's ``ld_valid`` to ``ready_q`` of section 3, which the
+seventh build's RTL answers.
+
+.. image:: sixth_build_final.png
+   :width: 50%
+
+The partition masters are one per partition, each with the hand-off
+abstract's 12 obstructions. Sign-off's macros check alone was run on it:
 
 .. code-block:: text
 
@@ -257,8 +277,7 @@ strip beside the load pins, where the outstanding list now stands:
   minutes in the sixth build (158 seconds in the seventh).
 - No whole sign-off run was made on either build, so slew, hold, port
   skew, DRC, LVS and routing are judged only by the flow's own reports
-  here. The sixth build's final timing report and clock report, the own
-  scripts and flat timing were not run on it before this record.
+  here. The own scripts and flat timing were not run on the sixth build.
 - The 1,281 M6 shorts over ``u_slice1`` (section 6) need the delta buses'
   turn kept out of the slice, in the global route or by a blockage.
 - The XOR partition's three misses are unchanged.

@@ -47,8 +47,11 @@ each XOR delta pin, slew repair with `test_mode` free, chains that take one
 clock net at a time, and partition masters completed in place for the
 detailed route. At global route the seventh build misses setup by 414.6 ps
 (fifth build 760.7 ps) and overflows by 9,462; the sixth build's tree needed
-5,661 hold buffers against 6,880, and its global route no longer overflows
-along the flush FIFO. Neither has a sign-off run yet. The top's ECO round
+5,661 hold buffers against 6,880, its global route no longer overflows
+along the flush FIFO, and its detailed route ends at 8,847 markers (fifth
+build 26,813) with -799.1 ps of setup at its final stage. Sign-off's macros
+check passes on its final database; no whole sign-off run was made on
+either build. The top's ECO round
 is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
