@@ -228,8 +228,36 @@ abstract's 12 obstructions. Sign-off's macros check alone was run on it:
    FAIL  macros       11 of 12 items passed, 143 s
            fail pending/*: nothing fails under the pending row ece_top:macros: remove the row
 
-Every comparison passes, and the pending row for macros is removed. No
-other sign-off check was run on this build.
+Every comparison passes, and the pending row for macros is removed. The
+electrical and slack checks were then run on it as well, nothing else:
+
+.. code-block:: text
+
+   OPEN  electrical   0 of 19 items passed, 175 s
+           fail slew/func/SS: 1225 pins over; worst _22577_/Y 1.145 ns (at most 0.32), _35339_/A1 1.062 ns (at most 0.32)
+           fail slew/func/TT: 646 pins over; worst u_delta2_stage.q[63]$_DFF_P_/D 0.8108 ns (at most 0.32), ...
+   OPEN  slack        30 of 45 items passed, 176 s
+           fail setup/func/SS: -0.79914 ns (at least 0), ld_valid to u_load_port.ready_q$_SDFF_PN0_/D; 2309 of 17318 endpoints miss, by 312.7 ns in all
+           fail output_setup/func/SS: -0.12501 ns (at least 0), u_core_reset_sync.stage2$_DFF_P_/QN to ld_req_valid; 10 of 411 endpoints miss
+           fail hold/func/FF: -0.042729 ns (at least 0), g_control[0].pipe_op[0][5]$_DFF_P_/QN to u_slice0/ctl_beat[5]; 166 of 17309 endpoints miss
+           fail hold/scan_shift/SS: -0.62262 ns (at least 0), u_csr.u_apb.request_wdata[30]$_DFFE_PP_/QN to u_csr.u_regs.access_wdata[30]$_DFFE_PP_/D; 46 of 17306 endpoints miss
+
+============================ ============== ==============
+Check                        Run 3 (fifth)  Sixth build
+============================ ============== ==============
+setup at SS                  -1,029.3 ps    -799.1 ps
+setup endpoints missing      2,032          2,309
+output setup at SS           -248.8 ps      -125.0 ps
+hold at FF                   -38.9 ps       -42.7 ps
+slew, pins over at SS        1,499          1,225
+worst slew at SS             4.1 ns         1.145 ns
+capacitance, pins over       10             10
+============================ ============== ==============
+
+The reset branches' bypass input no longer leads the slew list. The delta
+stage inputs still reach 0.79 to 0.81 ns at TT and FF behind the new edge
+drivers, so the drivers did not cure them; their routes, which turn inside
+``u_slice1`` (section 6), were not examined further.
 
 8 Seventh build's tree and global route
 ---------------------------------------
@@ -275,9 +303,11 @@ strip beside the load pins, where the outstanding list now stands:
   setup. Both are RTL or flow changes not yet made.
 - The tree stage's setup repair gains nothing on the top and took 74
   minutes in the sixth build (158 seconds in the seventh).
-- No whole sign-off run was made on either build, so slew, hold, port
-  skew, DRC, LVS and routing are judged only by the flow's own reports
+- No whole sign-off run was made on either build: on the sixth build only
+  the macros, electrical and slack checks ran, so port skew, clock slew,
+  DRC, LVS, routing and the rest are judged only by the flow's own reports
   here. The own scripts and flat timing were not run on the sixth build.
+- The delta stage inputs' slew (0.8 ns) remains behind the edge drivers.
 - The 1,281 M6 shorts over ``u_slice1`` (section 6) need the delta buses'
   turn kept out of the slice, in the global route or by a blockage.
 - The XOR partition's three misses are unchanged.

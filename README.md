@@ -49,9 +49,10 @@ detailed route. At global route the seventh build misses setup by 414.6 ps
 (fifth build 760.7 ps) and overflows by 9,462; the sixth build's tree needed
 5,661 hold buffers against 6,880, its global route no longer overflows
 along the flush FIFO, and its detailed route ends at 8,847 markers (fifth
-build 26,813) with -799.1 ps of setup at its final stage. Sign-off's macros
-check passes on its final database; no whole sign-off run was made on
-either build. The top's ECO round
+build 26,813) with -799.1 ps of setup at its final stage. On its final database
+sign-off's macros check passes, and its electrical and slack checks read
+1,225 slew misses (worst 1.145 ns) and -799.1 ps of setup; no whole
+sign-off run was made on either build. The top's ECO round
 is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
