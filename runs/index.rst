@@ -138,6 +138,13 @@ ece_top     seventh build: request list  -198.9    -99,014  -1.9       n/a      
             at the load pins, placement
 ece_top     that placement, tree         -247.1    -176,689 -18.2      n/a      n/a   7,289        ``ece_top/sixth_build.rst``
 ece_top     that tree, global route      -414.6    -316,004 -34.2      9,462    n/a   7,418        ``ece_top/sixth_build.rst``
+ece_slice   request list RTL, sign-off   +10.5     0        +11.4      0        0     1,826        ``ece_top/seventh_build.rst``
+            run (PASS)
+ece_xor     request list RTL, sign-off   +5.7      n/a      -8.9       0        0     3,761        ``ece_top/seventh_build.rst``
+            run 6 (three misses)
+ece_top     seventh build routed (three  -457.5    -394,978 -26.3      n/a      7748  7,418        ``ece_top/seventh_build.rst``
+            passes), final, GDS,
+            sign-off run 4
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -294,9 +294,9 @@ strip beside the load pins, where the outstanding list now stands:
 9 Open
 ------
 
-- The seventh build stops at global route. It is the build at the current
-  RTL, and its detailed route, final stage and a whole sign-off run come
-  next, after both partitions' runs are made again on that RTL.
+- The seventh build stops at global route here. Its detailed route,
+  final stage and sign-off run 4, after both partitions' runs on its RTL,
+  are recorded in ``seventh_build.rst``.
 - The core reset's synchronous fanout needs a pipelined distribution of
   equal depth to every unit, and the ``issue_merge`` select a register or
   a buffer tree at the ``in_new`` registers, before the top can close

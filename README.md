@@ -18,42 +18,29 @@ four columns, one logic channel a bank, ports on the south edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 412e632
-(runs/freeze.rst), with four changes since, each for a report. Both partitions are
-routed to GDS from the frozen RTL. The slice's whole sign-off run gives
-SIGNOFF PASS on the RTL of commit c9297c8 and is recorded in
-`runs/signoff.csv`. The XOR partition's fifth run, on the same RTL, passed
-DRC, LVS, routing and every check but three: hold at its input registers
-(-8.9 ps at FF), the slew limit on one net of 91 loads, and one output
-register 1.4 ps past the port skew limit (runs/ece_xor/freeze.rst,
-runs/ece_top/sixth_build.rst).
+(runs/freeze.rst), with four changes since, each for a report. Both
+partitions are routed to GDS from the frozen RTL. On the current RTL (commit
+f797a91) the slice's whole sign-off run gives SIGNOFF PASS, recorded in
+`runs/signoff.csv`, and the XOR partition's sixth run passes DRC, LVS,
+routing and every check but three: hold at its input registers (-8.9 ps at
+FF), the slew limit on one net of 91 loads, and one output register 1.4 ps
+past the port skew limit (runs/ece_top/seventh_build.rst).
 
-The top's latest routed build with a whole sign-off run is its fifth
-(runs/ece_top/fifth_build.rst). Sign-off run 3 of that build finds no
-crossing or static drop miss (1.45% VDD, 1.77% VSS against 2.5%), passes
-equivalence, structure and the function checks, and is open on setup
-(-1,029.3 ps at SS, from the load request skid register through the issue
-logic), output setup (-248.8 ps), hold (-38.9 ps at FF), port skew (94.7
-ps), slew, macros, routing, LVS shorts, DRC (18 of 21 deck items) and
-levels. On its netlists, with both partitions' final netlists, the scan
-shift run (all 24 chains), the four-state run (0 unknown control outputs),
-the gate-level BIST count (5,126 cycles, all 33 macros pass), the SLVT
-share (7.3%) and the floorplan check pass. Flat timing misses setup by
-1,029.3 ps and hold by 49.3 ps at FF.
-
-The sixth and seventh builds (runs/ece_top/sixth_build.rst) take the
-answers to run 3: load requests issued against credits, the outstanding
-request list at the load pins (seventh build, the current RTL), a driver at
-each XOR delta pin, slew repair with `test_mode` free, chains that take one
-clock net at a time, and partition masters completed in place for the
-detailed route. At global route the seventh build misses setup by 414.6 ps
-(fifth build 760.7 ps) and overflows by 9,462; the sixth build's tree needed
-5,661 hold buffers against 6,880, its global route no longer overflows
-along the flush FIFO, and its detailed route ends at 8,847 markers (fifth
-build 26,813) with -799.1 ps of setup at its final stage. On its final database
-sign-off's macros check passes, and its electrical and slack checks read
-1,225 slew misses (worst 1.145 ns) and -799.1 ps of setup; no whole
-sign-off run was made on either build. The top's ECO round
-is left out until it routes clean.
+The top's latest build, its seventh, is routed to GDS on the current RTL
+and has a whole sign-off run (run 4, runs/ece_top/seventh_build.rst). Run 4
+passes equivalence, crossings, macros, the static drop (1.87% VDD, 2.27%
+VSS against 2.5%), structure and every function check, and is open on
+setup (-457.5 ps at SS, the head register's select through a chain of
+repeaters), output setup (-183.3 ps), hold (-26.3 ps at FF, -621.3 ps in
+scan shift on the APB crossing), port skew (112.4 ps), clock slew, slew,
+routing (7,748 router markers, mostly where the delta buses turn beside
+`u_slice1`), LVS (344 shorts), DRC (14 of 17 deck items) and levels (the
+XOR partition's misses). On its netlists, with both partitions' final
+netlists, the scan shift run (all 24 chains), the four-state run (0 unknown
+control outputs), the gate-level BIST count (5,126 cycles, all 33 macros
+pass), the SLVT share (4.4%) and the floorplan check pass. Flat timing
+misses setup by 531.7 ps and hold by 32.8 ps at FF. The top's ECO round is
+left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -62,15 +49,15 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -1,029.3 ps setup at SS and -38.9 ps hold at FF, routed with 26,813 router markers (fifth build); flat -1,029.3 ps setup, -49.3 ps hold (fifth build) | sign-off runs of the frozen builds; top sign-off run 3 and flat timing (runs/ece_top/fifth_build.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -457.5 ps setup at SS and -26.3 ps hold at FF, routed with 7,748 router markers (seventh build); flat -531.7 ps setup, -32.8 ps hold (seventh build) | sign-off runs on the current RTL; top sign-off run 4 and flat timing (runs/ece_top/seventh_build.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
 | Utilization at RTL freeze | slice 52%, XOR partition 46% | 52.0% and 45.9% at floorplan | runs/freeze.rst |
 | Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
-| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 7.3% (routed, fifth build) | final databases (runs/ece_top/fifth_build.rst) |
-| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 1.45% VDD, 1.77% VSS | sign-off ir; top sign-off run 3 (runs/ece_top/fifth_build.rst) |
-| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1884/1885/1884/1885; all 24 shift clean through the routed top | final databases; scan shift run on the fifth routed top (runs/ece_top/fifth_build.rst) |
+| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 4.4% (routed, seventh build) | final databases (runs/ece_top/seventh_build.rst) |
+| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 1.87% VDD, 2.27% VSS | sign-off ir; top sign-off run 4 (runs/ece_top/seventh_build.rst) |
+| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1913/1915/1913/1914; all 24 shift clean through the routed top | final databases; scan shift run on the seventh routed top (runs/ece_top/seventh_build.rst) |
 | Cells | about 114,000 (estimate) | synthesized: slice 9,270, XOR partition 22,892, top 24,651 of its own; 84,623 in all | synthesis at freeze |
 
 `NUM_SLOTS` is 8, the largest legal value, because even at 8 slots the
