@@ -561,7 +561,7 @@ is free.
 6.11 Core reset in mid-traffic
 ------------------------------
 
-From the clock edge at which the synchronized core reset asserts, two edges
+From the clock edge at which the core reset branches assert, three edges
 after ``rst_n`` falls, ``ing_ready``, ``ld_ready``, ``fl_valid``,
 ``cpl_valid`` and ``ld_req_valid`` are low, and no core port transfers. A
 transfer in an earlier cycle is complete. The engine loses what the design

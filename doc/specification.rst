@@ -83,9 +83,15 @@ driven by the tester at 100 MHz.
 Each clock domain has its own active-low reset pin, ``rst_n`` for the core
 and ``presetn`` for APB. Each pin is sampled by a two-stage synchronizer in
 its own domain, so both assertion and release take effect on that domain's
-clock edges, two edges after the pin changes. Every flop that is reset uses
-a synchronous reset, and no flop has an asynchronous reset. A domain is in reset while its
-synchronized reset is asserted.
+clock edges. The APB domain follows ``presetn`` two ``pclk`` edges after the
+pin changes. The core synchronizer's output passes through one more
+register in each core unit (a reset branch) and through the input register
+of each partition, so the whole core domain follows ``rst_n`` three ``clk``
+edges after the pin changes. The branches keep the reset's fanout inside
+each unit, because one net across the outline cannot reach every register
+within a cycle. Every flop that is reset uses a synchronous reset, and no
+flop has an asynchronous reset. A domain is in reset while its reset
+branches are asserted.
 
 Every ready or valid output is forced low while its domain is in reset, so
 no port transfers while the logic behind it is in reset. The outputs

@@ -187,7 +187,8 @@ module ece_ingress (
   end
 
   // Loaded parity enters on the new-data bus, which the XOR partition passes
-  // through unchanged.
+  // through unchanged. The gate opens only for a beat or a merge, so the
+  // select is issue_beat alone, which settles before issue_merge.
   ece_clock_gate u_new_gate (
     .clk         (clk),
     .enable      (issue_beat || issue_merge),
@@ -196,7 +197,7 @@ module ece_ingress (
   );
 
   always_ff @(posedge new_clk) begin
-    in_new <= issue_merge ? merge_data : head_new;
+    in_new <= issue_beat ? head_new : merge_data;
   end
 
 endmodule

@@ -76,6 +76,30 @@ module ece_top (
     .rst_n_out (apb_rst_n)
   );
 
+  // Reset branches
+  // Every core unit with a port or a deep fanout leaves reset one edge after
+  // the synchronizer, from its own branch register. The partitions register
+  // rst_n once inside, so they leave reset on the same edge.
+  localparam int BRANCH_CSR       = 0;
+  localparam int BRANCH_INGRESS   = 1;
+  localparam int BRANCH_SEQUENCER = 2;
+  localparam int BRANCH_COMPLETE  = 3;
+  localparam int BRANCH_LOAD      = 4;
+  localparam int BRANCH_CONTROL   = 5;
+  localparam int BRANCH_FLUSH     = 6;
+  localparam int BRANCHES         = 7;
+
+  logic [BRANCHES-1:0] unit_rst_n;
+
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_reset_branch
+    ece_reset_branch u_branch (
+      .clk        (clk),
+      .rst_n_sync (core_rst_n),
+      .test_mode  (test_mode),
+      .rst_n_out  (unit_rst_n[b])
+    );
+  end
+
   ece_sync u_core_reset_pclk_sync (
     .clk (pclk),
     .d   (!core_rst_n),
@@ -108,7 +132,7 @@ module ece_top (
     .pclk            (pclk),
     .prst_n          (apb_rst_n),
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (unit_rst_n[BRANCH_CSR]),
     .core_in_reset_p (core_in_reset_p),
     .apb_sel         (apb_sel),
     .apb_enable      (apb_enable),
@@ -169,7 +193,7 @@ module ece_top (
 
   ece_ingress u_ingress (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[BRANCH_INGRESS]),
     .scan_en      (scan_en),
     .cfg_enable   (cfg_enable),
     .ing_valid    (ing_valid),
@@ -226,7 +250,7 @@ module ece_top (
     .NUM_SLOTS (NUM_SLOTS)
   ) u_sequencer (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[BRANCH_SEQUENCER]),
     .cfg_enable    (cfg_enable),
     .drain_start   (drain_start),
     .head_valid    (head_valid),
@@ -276,7 +300,7 @@ module ece_top (
 
   ece_completion u_completion (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[BRANCH_COMPLETE]),
     .reserve       (cpl_reserve),
     .reserve_tag   (cpl_tag),
     .reserve_error (cpl_error),
@@ -294,7 +318,7 @@ module ece_top (
 
   ece_load_port u_load_port (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[BRANCH_LOAD]),
     .scan_en      (scan_en),
     .cfg_epoch    (cfg_epoch),
     .parity_base  (cfg_parity_base[39:12]),
@@ -371,7 +395,7 @@ module ece_top (
     logic [11:0]      pipe_op [DEPTH];
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!unit_rst_n[BRANCH_CONTROL]) begin
         pipe_valid <= '0;
       end else begin
         pipe_valid[0] <= op_valid[p];
@@ -401,7 +425,7 @@ module ece_top (
   end
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!unit_rst_n[BRANCH_CONTROL]) begin
       update_tail <= '0;
     end else begin
       update_tail <= update_last;
@@ -542,7 +566,7 @@ module ece_top (
 
   ece_flush_arbiter u_flush_arbiter (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[BRANCH_FLUSH]),
     .scan_en       (scan_en),
     .parity_base   (cfg_parity_base[39:12]),
     .record_base   (cfg_record_base[39:5]),

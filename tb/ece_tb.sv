@@ -62,7 +62,7 @@ module ece_tb;
   end
 
   // --------------------------------------------------------------------------
-  // Resets and the bench's view of their synchronizers
+  // Resets and the bench's view of when each domain is in reset
   // --------------------------------------------------------------------------
 
   logic rst_n   = 1'b0;
@@ -72,6 +72,7 @@ module ece_tb;
   // synchronizers start from unknown values
   logic core_sync1 = 1'b1;
   logic core_sync2 = 1'b1;
+  logic core_sync3 = 1'b1;
   logic apb_sync1  = 1'b1;
   logic apb_sync2  = 1'b1;
   logic core_armed = 1'b0;
@@ -80,7 +81,8 @@ module ece_tb;
   always @(posedge clk) begin
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
-    if (!core_sync2)
+    core_sync3 <= core_sync2;
+    if (!core_sync3)
       core_armed <= 1'b1;
   end
 
@@ -91,7 +93,7 @@ module ece_tb;
       apb_armed <= 1'b1;
   end
 
-  wire core_in_reset = !core_sync2;
+  wire core_in_reset = !core_sync3;
   wire apb_in_reset  = !apb_sync2;
 
   // The reference forgets what a core reset loses once the reset has acted

@@ -1,19 +1,17 @@
 # ============================================================================
 # reset_branches.tcl
-# Own reset branches for the ports and partitions
+# Own reset branches for the partitions
 # ============================================================================
 #
-# The core reset synchronizer drives about 2,600 loads over the whole L, and
-# repair builds one tree of them. Its worst branches ran through 20
-# repeaters to cpl_valid (-730 ps at the output budget) and to the slices'
-# rst_n (-586 ps) in run 2 (runs/ece_top/second_pass.rst). Each port gate
-# and each partition's rst_n pin therefore gets a copy of the reset mux,
-# and of the inverters behind it, placed beside that pin, so that only the
+# The core units take the synchronized reset through branch registers of
+# their own (rtl/ece_reset_branch.sv), but each partition registers its
+# rst_n inside, so the synchronizer's output still reaches the five
+# partition pins. Each pin gets a copy of the reset mux, and of the
+# inverters behind it, placed beside that pin, so that only the
 # synchronizer's own output runs the distance. The copies compute the same
 # function from the same inputs.
 
 set ::reset_branch_source {u_core_reset_sync.stage2$_DFF_P_}
-set ::reset_branch_ports  {ing_ready cpl_valid ld_ready fl_valid ld_req_valid}
 set ::reset_branch_pin    rst_n
 set ::reset_branch_invert INVx2_ASAP7_75t_R
 
@@ -103,28 +101,12 @@ proc reset_branches_split {} {
     }
   }
 
-  # Port gates and partition pins on the reset
-  set targets {}
-  foreach port $::reset_branch_ports {
-    set net    [[$block findBTerm $port] getNet]
-    set driver [reset_branch_driver $net]
-    while {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
-      set driver [reset_branch_driver [[$driver findITerm A] getNet]]
-    }
-    if {$driver eq "NULL"} {
-      utl::error FLW 997 "No gate drives $port."
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-        set inversions [reset_branch_trace [$iterm getNet] $root]
-        if {$inversions >= 0} {
-          lappend targets $iterm $inversions
-        }
-      }
-    }
-  }
+  # Partition pins on the reset
+  set targets    {}
+  set partitions 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
+      incr partitions
       set iterm [$inst findITerm $::reset_branch_pin]
       set inversions [reset_branch_trace [$iterm getNet] $root]
       if {$inversions < 0} {
@@ -133,8 +115,8 @@ proc reset_branches_split {} {
       lappend targets $iterm $inversions
     }
   }
-  if {[llength $targets] < 2 * [llength $::reset_branch_ports]} {
-    utl::error FLW 997 "Only [expr {[llength $targets] / 2}] reset branch targets found."
+  if {$partitions != 5} {
+    utl::error FLW 997 "Found $partitions partitions on the core reset, not 5."
   }
 
   # One mux copy a target, with an inverter where the original has one
@@ -167,7 +149,7 @@ proc reset_branches_split {} {
     reset_branch_sweep $old
     incr index
   }
-  utl::info FLW 998 "Gave $index port gates and partition pins their own reset branch."
+  utl::info FLW 998 "Gave $index partition pins their own reset branch."
 }
 
 reset_branches_split
