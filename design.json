@@ -3,6 +3,7 @@
   "files": [
     "rtl/ece_sync.sv",
     "rtl/ece_reset_sync.sv",
+    "rtl/ece_reset_branch.sv",
     "rtl/ece_clock_gate.sv",
     "rtl/ece_mbist.sv",
     "rtl/ece_sram_256x128.sv",
