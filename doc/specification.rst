@@ -471,7 +471,7 @@ credits return a cycle after each pop. The service flag then drops every
 few cycles and a window closes after about three, so full 64-cycle windows
 occur only while flush READs are pending as well (``evict`` run). The merge
 figures of the table above are therefore optimistic by up to a factor of
-two. The measured cost of a miss is 256 cycles (``bench_miss_cost_cycles`` in
+two. The measured cost of a miss is 248 cycles (``bench_miss_cost_cycles`` in
 the sign-off record).
 
 7 Ordering rules

@@ -12,7 +12,7 @@ slice's worst routed path ran through its data decode), and the XOR
 partition's input register no longer sits behind a clock gate enabled
 straight from its port (the gate's enable missed the port budget). After
 freeze an RTL change needs a reason from a report, a review or a failing
-test. Four such changes have been made. Commit 2a6a9af loads the flush
+test. Five such changes have been made. Commit 2a6a9af loads the flush
 arbiter's capture register every cycle, because its clock gate's enable
 missed its gating check by 207 ps after the top's clock tree
 (``ece_top/cts.rst``), and the top's figures below are from after it. The
@@ -38,7 +38,18 @@ credits lay beside the merge entries in the south strip's west end, and
 (``ece_top/sixth_build.rst``). Commit f797a91 writes the list from the
 issue register, matches load beats against a count of its own, and leaves
 issue a count that learns of each retire one cycle late, so that the list
-can stand by the load pins with no path to the issue logic.
+can stand by the load pins with no path to the issue logic. At the
+seventh build's global route the core reset's synchronous fanout, one net
+from the synchronizer across the L, failed by 414.6 ps at the register
+file (``ece_top/sixth_build.rst``). Commit 4237842 gives each core unit a
+reset branch register of its own, one edge after the synchronizer, so the
+top's units leave reset on the same edge as the partitions, which register
+``rst_n`` once inside. The ports now follow ``rst_n`` three edges after it
+changes instead of two (interface, section 6.11), and the testbench's reset
+model follows. The same commit selects ``in_new`` on ``issue_beat``, which
+settles before ``issue_merge``. The measured cost of a miss is 248 cycles
+with it, against 256. The reset now ends one cycle later, which shifts the
+bench's traffic, but the cause of the difference was not examined.
 
 Coverage runs in CI from freeze (``signoff run --only coverage``: 795 of
 795 lines and 291 of 292 branches with the request credits, the missed
@@ -102,7 +113,7 @@ stripe stuck at 0 in the directory compare. The design stays correct under
 it, since the false miss only loads the stripe again after its flush, so
 the ``rewrite`` run now gives every slot a stripe of nearly all ones and
 requires that its next chunk hit without a load request. The mutant run of
-the top's configuration then catches it. Two survivors remain, and both
+the top's configuration then catches it. Three survivors remain, and all
 are judged equivalent by reasoning, with no proof run:
 
 - ``u_flush_arbiter.version`` loaded every cycle (``flush_start`` stuck at
@@ -117,3 +128,11 @@ are judged equivalent by reasoning, with no proof run:
   low, and the macros' data pins only while they are not written. The top
   configuration's draw sets the same mutant aside as changing idle pins.
   The specification does not promise that ``rd_data`` holds between reads.
+- The XOR partition's ``in_valid_q`` without its reset (``reset_n`` stuck
+  at 1), left by the top's draw with the reset branches. The register then
+  loads ``in_valid`` on the first edge of a core reset, while the hold
+  stage's output register still holds its last beat, so the partition may
+  form one more delta and read the schedule SRAM. Nothing reads either
+  before the next chunk's first beat: the slices take a delta only with
+  the control bus, which the same reset clears, and the schedule word is
+  read again at every first beat.
