@@ -41,7 +41,7 @@ issue a count that learns of each retire one cycle late, so that the list
 can stand by the load pins with no path to the issue logic. At the
 seventh build's global route the core reset's synchronous fanout, one net
 from the synchronizer across the L, failed by 414.6 ps at the register
-file (``ece_top/sixth_build.rst``). Commit 4237842 gives each core unit a
+file (``ece_top/sixth_build.rst``). Commit 56905d2 gives each core unit a
 reset branch register of its own, one edge after the synchronizer, so the
 top's units leave reset on the same edge as the partitions, which register
 ``rst_n`` once inside. The ports now follow ``rst_n`` three edges after it
