@@ -1,0 +1,119 @@
+.. ============================================================================
+.. eighth_build.rst
+.. Top's eighth build: reset branches
+.. ============================================================================
+
+Top: eighth build, reset branches
+=================================
+
+This record follows ``seventh_build.rst``. The eighth build is made from
+synthesis with the RTL of commit 56905d2 and the flow of the seventh, on
+12 threads and on the same partition builds.
+
+1 Changes
+---------
+
+The seventh build's global route failed by 414.6 ps from the core reset
+synchronizer to the register file, through the reset mux and a chain of
+19 repeaters across the L (``sixth_build.rst``, section 8), and the reset's
+fanout held much of the total. Commit 56905d2 gives each core unit a reset
+branch register of its own (``rtl/ece_reset_branch.sv``): the register
+file, the ingress, the sequencer, the completion port, the load port, the
+slice control pipes and the flush arbiter. Each branch is one edge after
+the synchronizer, so the top's units leave reset on the same edge as the
+partitions, which register ``rst_n`` once inside. The port gates take
+their unit's branch, so no port transfers while the logic behind it is in
+reset. The ports now follow ``rst_n`` three edges after it changes
+(interface, section 6.11), and the testbench's reset model follows. With
+the bench's model left at two edges, the ``core_reset`` run fails on the
+new RTL:
+
+.. code-block:: text
+
+   FAIL  bench        14 of 15 items passed, 179 s
+           fail run/test=core_reset: BENCH FAIL ld_ready high while the core is in reset (at 15600.003 ns)
+
+The placement script's reset branches (``flow/ece_top/reset_branches.tcl``)
+now serve the five partition pins alone, since the port gates no longer
+sit on the synchronizer's net:
+
+.. code-block:: text
+
+   [INFO FLW-0998] Gave 5 partition pins their own reset branch.
+
+The same commit selects the ``in_new`` registers on ``issue_beat``, which
+settles before ``issue_merge``, since the registers' clock gate opens only
+for a beat or a merge. Bench, coverage, mutants, design and four-state
+runs pass on the new RTL. The mutant draw leaves one new survivor, judged
+equivalent (``freeze.rst``).
+
+2 Placement
+-----------
+
+The eighth placement against the seventh, at SS with placement
+parasitics:
+
+=========================== ============ ============
+Figure                      Seventh      Eighth
+=========================== ============ ============
+setup WNS                   -198.9 ps    -141.6 ps
+setup TNS                   -99,014 ps   -3,581 ps
+hold WNS at FF              -1.9 ps      -1.6 ps
+cells                       33,102       33,152
+cell area                   6,105.2 um2  6,135.8 um2
+SLVT share                  3.8%         6.0%
+top chains                  1913/1915    1915/1916
+=========================== ============ ============
+
+The total falls from -99.0 to -3.6 ns. The reset paths and the
+``issue_merge`` chain are gone from the worst list. The worst path now runs
+from the sequencer's version registers through the record check to the
+load port's ``pop_q`` beside the load pins (-141.6 ps), with 300 ps of wire
+across the L. The load branch's path to ``ld_ready`` follows (-112.1 ps at
+the 365 ps output budget), because the branch register stands among the
+load port's registers rather than at the pin.
+
+3 Tree
+------
+
+=============================== ============== ==============
+Figure                          Seventh        Eighth
+=============================== ============== ==============
+setup WNS at SS                 -247.1 ps      -234.6 ps
+setup TNS at SS                 -176,689 ps    -31,173 ps
+hold WNS at FF                  -18.2 ps       -20.1 ps
+hold buffers                    5,301          4,821
+hold repair time                12 min         39 min
+cells                           41,335         40,696
+cell area                       7,288.9 um2    7,259.4 um2
+=============================== ============== ==============
+
+The hold repair took 39 minutes. For about 25 of them its worst endpoint
+stayed at one shift path (``u_load_port.issue_addr_q[18]`` at its scan
+input, -77.5 ps) while the total fell slowly. It ended at -20.0 ps
+against its 15 ps margin, with fewer buffers than the seventh's. The
+worst setup path after the tree runs from the load port's
+``request_credit[1]`` through the issue logic to ``issue_addr_q[28]``
+(-234.6 ps), across two wires of about 140 ps each, with 163 ps of clock
+slew at the launching register.
+
+4 Global route
+--------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M4             2100525        432017           20.57%             5 /  0 / 1793
+   M6             1390867        269806           19.40%             8 /  0 / 7475
+   Total         13597769       2354069           17.31%            16 /  9 / 10671
+
+   setup WNS slow   -247.3 ps        (seventh build -414.6 ps)
+   setup TNS slow   -86589.5 ps      (seventh build -316004 ps)
+   hold WNS fast    -46.3 ps         (seventh build -34.2 ps)
+
+The setup total at global route falls to a quarter of the seventh's. The
+overflow rises from 9,462 to 10,671, most of it on M6 in the west strip
+beside ``u_slice1``, where the delta buses turn (``seventh_build.rst``,
+section 2). The worst paths run from the ingress descriptor through the
+hold stage to the load port's ``pop_q`` (-247.3 ps) and from ``u_slice0``'s
+read output to the flush arbiter's beat count (-238.4 ps).
