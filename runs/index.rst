@@ -145,6 +145,14 @@ ece_xor     request list RTL, sign-off   +5.7      n/a      -8.9       0        
 ece_top     seventh build routed (three  -457.5    -394,978 -26.3      n/a      7748  7,418        ``ece_top/seventh_build.rst``
             passes), final, GDS,
             sign-off run 4
+ece_slice   reset branch RTL, sign-off   +10.5     0        +11.4      0        0     1,826        ``ece_top/eighth_build.rst``
+            run (PASS)
+ece_xor     reset branch RTL, sign-off   +5.7      n/a      -8.9       0        0     3,761        ``ece_top/eighth_build.rst``
+            run 7 (three misses)
+ece_top     eighth build: reset          -141.6    -3,581   -1.6       n/a      n/a   6,136        ``ece_top/eighth_build.rst``
+            branches, placement
+ece_top     that placement, tree         -234.6    -31,173  -20.1      n/a      n/a   7,259        ``ece_top/eighth_build.rst``
+ece_top     that tree, global route      -247.3    -86,590  -46.3      10,671   n/a   7,386        ``ece_top/eighth_build.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -117,3 +117,19 @@ beside ``u_slice1``, where the delta buses turn (``seventh_build.rst``,
 section 2). The worst paths run from the ingress descriptor through the
 hold stage to the load port's ``pop_q`` (-247.3 ps) and from ``u_slice0``'s
 read output to the flush arbiter's beat count (-238.4 ps).
+
+5 Partition sign-off runs
+-------------------------
+
+Both partitions' whole sign-off runs were made again on the RTL of commit
+56905d2 (the slice with ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS ece_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN ece_xor (not signed off): 24 passed; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice's recorded figures change only where the testbench's traffic
+moved: 23,670 bench cycles against 23,604, a miss cost of 248 cycles
+against 256, and 28.01 mW from the new activity. The XOR partition's run 7
+is open on the same three misses with the same figures.

@@ -18,29 +18,35 @@ four columns, one logic channel a bank, ports on the south edge.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 412e632
-(runs/freeze.rst), with four changes since, each for a report. Both
+(runs/freeze.rst), with five changes since, each for a report. Both
 partitions are routed to GDS from the frozen RTL. On the current RTL (commit
-f797a91) the slice's whole sign-off run gives SIGNOFF PASS, recorded in
-`runs/signoff.csv`, and the XOR partition's sixth run passes DRC, LVS,
+56905d2) the slice's whole sign-off run gives SIGNOFF PASS, recorded in
+`runs/signoff.csv`, and the XOR partition's seventh run passes DRC, LVS,
 routing and every check but three: hold at its input registers (-8.9 ps at
 FF), the slew limit on one net of 91 loads, and one output register 1.4 ps
-past the port skew limit (runs/ece_top/seventh_build.rst).
+past the port skew limit (runs/ece_top/eighth_build.rst).
 
-The top's latest build, its seventh, is routed to GDS on the current RTL
-and has a whole sign-off run (run 4, runs/ece_top/seventh_build.rst). Run 4
-passes equivalence, crossings, macros, the static drop (1.87% VDD, 2.27%
-VSS against 2.5%), structure and every function check, and is open on
-setup (-457.5 ps at SS, the head register's select through a chain of
-repeaters), output setup (-183.3 ps), hold (-26.3 ps at FF, -621.3 ps in
-scan shift on the APB crossing), port skew (112.4 ps), clock slew, slew,
-routing (7,748 router markers, mostly where the delta buses turn beside
-`u_slice1`), LVS (344 shorts), DRC (14 of 17 deck items) and levels (the
-XOR partition's misses). On its netlists, with both partitions' final
-netlists, the scan shift run (all 24 chains), the four-state run (0 unknown
-control outputs), the gate-level BIST count (5,126 cycles, all 33 macros
-pass), the SLVT share (4.4%) and the floorplan check pass. Flat timing
-misses setup by 531.7 ps and hold by 32.8 ps at FF. The top's ECO round is
-left out until it routes clean.
+The top's latest build with a whole sign-off run is its seventh, routed to
+GDS on the RTL of commit f797a91, one change before the current (run 4,
+runs/ece_top/seventh_build.rst). Run 4 passes equivalence, crossings,
+macros, the static drop (1.87% VDD, 2.27% VSS against 2.5%), structure and
+every function check, and is open on setup (-457.5 ps at SS, the head
+register's select through a chain of repeaters), output setup (-183.3 ps),
+hold (-26.3 ps at FF, -621.3 ps in scan shift on the APB crossing), port
+skew (112.4 ps), clock slew, slew, routing (7,748 router markers, mostly
+where the delta buses turn beside `u_slice1`), LVS (344 shorts), DRC (14 of
+17 deck items) and levels (the XOR partition's misses). On its netlists,
+with both partitions' final netlists, the scan shift run (all 24 chains),
+the four-state run (0 unknown control outputs), the gate-level BIST count
+(5,126 cycles, all 33 macros pass), the SLVT share (4.4%) and the floorplan
+check pass. Flat timing misses setup by 531.7 ps and hold by 32.8 ps at FF.
+
+The eighth build takes the current RTL, which gives each core unit a reset
+branch register of its own (runs/ece_top/eighth_build.rst). At placement
+its setup total falls from -99.0 to -3.6 ns, and at global route it misses
+setup by 247.3 ps (seventh build 414.6 ps) with an overflow of 10,671. It
+has no whole sign-off run yet. The top's ECO round is left out until it
+routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
