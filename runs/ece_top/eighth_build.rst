@@ -131,5 +131,5 @@ Both partitions' whole sign-off runs were made again on the RTL of commit
 
 The slice's recorded figures change only where the testbench's traffic
 moved: 23,670 bench cycles against 23,604, a miss cost of 248 cycles
-against 256, and 28.01 mW from the new activity. The XOR partition's run 7
+against 256, and 28.006 mW of power against 28.012. The XOR partition's run 7
 is open on the same three misses with the same figures.
