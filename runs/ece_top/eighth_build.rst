@@ -133,3 +133,23 @@ The slice's recorded figures change only where the testbench's traffic
 moved: 23,670 bench cycles against 23,604, a miss cost of 248 cycles
 against 256, and 28.006 mW of power against 28.012. The XOR partition's run 7
 is open on the same three misses with the same figures.
+
+6 Detailed route
+----------------
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 34678.
+   [INFO DRT-0199]   Number of violations = 10013.
+   [INFO DRT-0199]   Number of violations = 6570.
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short                0    212     12    249      2    249      4    106     29   1500      5     83
+   eolKeepOut           0    912      0    328      0    355      0    493      0    195      0     27
+
+The route ends at 6,570 markers (seventh build 7,748). The west edge still
+holds most of them, 3,850 between x 0 and 50 um and y 50 and 150 um, and
+the 1,500 M6 shorts are the delta bus nets of ``u_delta2_stage`` (682),
+``u_delta1_stage`` (417) and ``u_delta3_stage_a`` (286) and the supply
+straps there, as in the seventh build. The flush FIFO's square (x 300 to
+350 um in the south strip) falls from 843 to 260.
