@@ -153,3 +153,32 @@ the 1,500 M6 shorts are the delta bus nets of ``u_delta2_stage`` (682),
 ``u_delta1_stage`` (417) and ``u_delta3_stage_a`` (286) and the supply
 straps there, as in the seventh build. The flush FIFO's square (x 300 to
 350 um in the south strip) falls from 843 to 260.
+
+7 Final database
+----------------
+
+The final stage wrote the eighth build's database and GDS, and its checks
+passed (``CHECKS PASSED after final``, top chains 1915/1916/1915/1916):
+
+.. code-block:: text
+
+   cells            41179
+   hold buffers     4821
+   SLVT cells       2567 (6.2%)
+   cell area        7386.2 um2
+   setup WNS slow   -384.7 ps
+   setup TNS slow   -166401.1 ps
+   hold WNS fast    -49.2 ps
+   hold TNS fast    -1161.6 ps
+
+.. image:: eighth_build_final.png
+   :width: 50%
+
+Setup improves on the seventh's -457.5 ps and -395.0 ns, and hold at FF is
+worse (-49.2 against -26.3 ps), at the ingress port's registers behind
+``ing_valid``. The worst setup path now starts at ``u_slice0``'s
+``rd_valid`` output, which runs through about ten repeaters from the
+slice's port edge to the south strip and then through the flush arbiter's
+beat count logic to ``beats_read[9]`` (-384.7 ps). The count takes the
+slice's valid before any register of the arbiter's, which an RTL change
+would answer.
