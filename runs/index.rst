@@ -153,6 +153,9 @@ ece_top     eighth build: reset          -141.6    -3,581   -1.6       n/a      
             branches, placement
 ece_top     that placement, tree         -234.6    -31,173  -20.1      n/a      n/a   7,259        ``ece_top/eighth_build.rst``
 ece_top     that tree, global route      -247.3    -86,590  -46.3      10,671   n/a   7,386        ``ece_top/eighth_build.rst``
+ece_top     eighth build routed (three   -384.7    -166,401 -49.2      n/a      6570  7,386        ``ece_top/eighth_build.rst``
+            passes), final, GDS,
+            sign-off run 5
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

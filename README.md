@@ -26,27 +26,24 @@ routing and every check but three: hold at its input registers (-8.9 ps at
 FF), the slew limit on one net of 91 loads, and one output register 1.4 ps
 past the port skew limit (runs/ece_top/eighth_build.rst).
 
-The top's latest build with a whole sign-off run is its seventh, routed to
-GDS on the RTL of commit f797a91, one change before the current (run 4,
-runs/ece_top/seventh_build.rst). Run 4 passes equivalence, crossings,
-macros, the static drop (1.87% VDD, 2.27% VSS against 2.5%), structure and
-every function check, and is open on setup (-457.5 ps at SS, the head
-register's select through a chain of repeaters), output setup (-183.3 ps),
-hold (-26.3 ps at FF, -621.3 ps in scan shift on the APB crossing), port
-skew (112.4 ps), clock slew, slew, routing (7,748 router markers, mostly
-where the delta buses turn beside `u_slice1`), LVS (344 shorts), DRC (14 of
-17 deck items) and levels (the XOR partition's misses). On its netlists,
-with both partitions' final netlists, the scan shift run (all 24 chains),
-the four-state run (0 unknown control outputs), the gate-level BIST count
-(5,126 cycles, all 33 macros pass), the SLVT share (4.4%) and the floorplan
-check pass. Flat timing misses setup by 531.7 ps and hold by 32.8 ps at FF.
-
-The eighth build takes the current RTL, which gives each core unit a reset
-branch register of its own (runs/ece_top/eighth_build.rst). At placement
-its setup total falls from -99.0 to -3.6 ns, and at global route it misses
-setup by 247.3 ps (seventh build 414.6 ps) with an overflow of 10,671. It
-has no whole sign-off run yet. The top's ECO round is left out until it
-routes clean.
+The top's latest build, its eighth, is routed to GDS on the current RTL,
+which gives each core unit a reset branch register of its own, and has a
+whole sign-off run (run 5, runs/ece_top/eighth_build.rst). Run 5 passes
+equivalence, crossings, macros, the static drop (1.82% VDD, 2.03% VSS
+against 2.5%), structure and every function check, and is open on setup
+(-384.7 ps at SS, the slice's read valid into the flush arbiter's count),
+output setup (-116.6 ps at `ld_ready`), hold (-42.1 ps at SS and -51.0 ps
+at FF at the ingress registers, -595.1 ps in scan shift on the APB
+crossing), port skew (91.1 ps), clock slew, slew, routing (6,570 router
+markers, mostly where the delta buses turn beside `u_slice1`), LVS (238
+shorts), DRC (13 of 16 deck items) and levels (the XOR partition's misses).
+On its netlists, with both partitions' final netlists, the scan shift run
+(all 24 chains), the four-state run (0 unknown control outputs), the
+gate-level BIST count (5,126 cycles, all 33 macros pass), the SLVT share
+(6.2%) and the floorplan check pass. Flat timing misses setup by 421.4 ps
+and hold by 60.3 ps at FF. The seventh build, one RTL change earlier, and
+its run 4 are recorded in runs/ece_top/seventh_build.rst. The top's ECO
+round is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -55,15 +52,15 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -457.5 ps setup at SS and -26.3 ps hold at FF, routed with 7,748 router markers (seventh build); flat -531.7 ps setup, -32.8 ps hold (seventh build) | sign-off runs on the current RTL; top sign-off run 4 and flat timing (runs/ece_top/seventh_build.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -384.7 ps setup at SS and -51.0 ps hold at FF, routed with 6,570 router markers (eighth build); flat -421.4 ps setup, -60.3 ps hold (eighth build) | sign-off runs on the current RTL; top sign-off run 5 and flat timing (runs/ece_top/eighth_build.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
 | Utilization at RTL freeze | slice 52%, XOR partition 46% | 52.0% and 45.9% at floorplan | runs/freeze.rst |
 | Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
-| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 4.4% (routed, seventh build) | final databases (runs/ece_top/seventh_build.rst) |
-| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 1.87% VDD, 2.27% VSS | sign-off ir; top sign-off run 4 (runs/ece_top/seventh_build.rst) |
-| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1913/1915/1913/1914; all 24 shift clean through the routed top | final databases; scan shift run on the seventh routed top (runs/ece_top/seventh_build.rst) |
+| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 6.2% (routed, eighth build) | final databases (runs/ece_top/eighth_build.rst) |
+| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 1.82% VDD, 2.03% VSS | sign-off ir; top sign-off run 5 (runs/ece_top/eighth_build.rst) |
+| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1915/1916/1915/1916; all 24 shift clean through the routed top | final databases; scan shift run on the eighth routed top (runs/ece_top/eighth_build.rst) |
 | Cells | about 114,000 (estimate) | synthesized: slice 9,270, XOR partition 22,892, top 24,651 of its own; 84,623 in all | synthesis at freeze |
 
 `NUM_SLOTS` is 8, the largest legal value, because even at 8 slots the
