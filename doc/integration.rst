@@ -145,9 +145,12 @@ while ENABLE is 1.
 
 A BIST run needs an idle engine, and it overwrites every macro. Software
 follows the procedure of the interface specification, section 4.7: it
-drains the buffer, waits for STATUS.IDLE, clears ENABLE, starts the run,
-polls BIST_STATUS.DONE with a timeout of its own, reads the results and
-reloads the 64 schedule entries before it sets ENABLE again.
+stops the host from starting chunks and waits until every chunk that the
+host has sent has completed, drains the buffer, waits for STATUS.IDLE,
+clears ENABLE, starts the run, polls BIST_STATUS.DONE with a timeout of its
+own, reads the results and reloads the 64 schedule entries before it sets
+ENABLE again. The host must stop first, because a first beat held at the
+hold stage keeps IDLE at 0 for as long as ENABLE is 0.
 
 The buffer holds no stripe after the run, so the next chunk of every stripe
 is a miss, which loads its parity and record from DRAM.

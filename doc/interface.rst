@@ -502,12 +502,14 @@ their values.
 
 Software runs BIST as follows:
 
-1. Write CTRL = 0x2 (DRAIN). The drain clears ENABLE, lets the open chunk
-   finish, merges the outstanding loads, flushes every dirty slot and frees
+1. Stop the host from starting chunks and wait until every chunk that it
+   has sent has completed. Then write CTRL = 0x2 (DRAIN). The drain clears
+   ENABLE, merges the outstanding loads, flushes every dirty slot and frees
    every clean one.
 2. Accept every completion on the host side, and read STATUS until IDLE is
    1. IDLE stays 0 while a completion waits for the host or a first beat is
-   held at the hold stage.
+   held at the hold stage. With ENABLE at 0 a held first beat is never
+   granted, so IDLE stays 0 for good if the host has not stopped.
 3. Write CTRL = 0x0, so that ENABLE is 0 even if it was set again during the
    drain.
 4. Write BIST_CTRL = 0x1. A write that completes with ``apb_slverr`` has
