@@ -819,5 +819,5 @@ issued, so the flush and any miss waiting for a clean free slot wait. Hits
 and drops continue. While ``ld_req_ready`` is low, load requests wait in
 order, and a miss waits for its record. While a granted chunk streams,
 including any gap that the host leaves in it, merges are deferred and
-``ld_ready`` drops when the five merge entries are full. No data is
-lost in any of these cases.
+``ld_ready`` drops once six beats are held, five in the merge entries and
+one in the port register. No data is lost in any of these cases.

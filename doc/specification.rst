@@ -386,8 +386,9 @@ load beat is taken only when its tag equals the tag of the oldest
 outstanding request of the current epoch. Any other beat is accepted and
 discarded. Beat ``b`` of a parity chunk is merged into slice ``kind`` at
 beat ``b``, in order. A request is retired after its last beat (one beat
-for a record, 128 for a parity chunk). ``ld_ready`` is low only in reset and
-while the five merge entries are full.
+for a record, 128 for a parity chunk). ``ld_ready`` is low only in reset
+and once six beats are held, five in the merge entries and one in the port
+register.
 
 The merge entries hold the load data in the margin north of the northwest
 row, beside the load pins and 500 to 630 um from the sequencer. The control
@@ -402,6 +403,8 @@ as soon as it can be, in cycle ``D`` = ``W+2``.
 ============ ======================================================================
 Edge         Event
 ============ ======================================================================
+end of W-1   load beat accepted into the port register at the load pins
+             (``u_load_port.port_data``)
 end of W     load beat written into a merge entry (credit spent), note register
              at the load pins
 end of W+1   merge queue entry beside the sequencer, merge read register reloads
