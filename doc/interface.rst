@@ -776,11 +776,13 @@ every core port continues unchanged, and no other register changes.
 
 In the first cycle after a core reset ends, ``ing_ready`` is 0 and stays 0
 until ENABLE is set, so a first beat offered then is not accepted. It is
-accepted from the first cycle after ENABLE takes effect. ``ld_ready`` is 1
-from the first cycle, and a load beat offered then is accepted and
-discarded. ``fl_valid``, ``cpl_valid`` and ``ld_req_valid`` are 0. An APB
-access that begins within a few ``pclk`` cycles after the core reset ends
-completes either with ``apb_slverr`` or normally. Once one access has
+accepted from the first cycle after ENABLE takes effect. ``ld_ready`` is 0
+in the first cycle and rises one edge later, at the fourth ``clk`` edge
+after ``rst_n`` rises, so a load beat offered in the first cycle is
+accepted in the second and discarded. ``fl_valid``, ``cpl_valid`` and
+``ld_req_valid`` are 0. An APB access that begins within a few ``pclk``
+cycles after the core reset ends completes either with ``apb_slverr`` or
+normally. Once one access has
 completed normally, every later one does until the next core reset.
 
 In the first ``pclk`` cycle after an APB reset ends, an access completes

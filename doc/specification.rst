@@ -126,8 +126,9 @@ APB domain                                   untouched, core-side accesses compl
 
 After the reset ends, the ingress port drops beats until the next
 ``ing_first``, and no chunk is accepted until software sets ENABLE, which
-it does after writing a new EPOCH (integration notes, section 5.2). The load port accepts beats from the first cycle after the
-reset, and discards every beat whose tag is not expected (section 5.4).
+it does after writing a new EPOCH (integration notes, section 5.2). The
+load port accepts beats from the second cycle after the reset (section
+2.2), and discards every beat whose tag is not expected (section 5.4).
 
 2.4 APB reset alone
 -------------------
@@ -387,8 +388,8 @@ outstanding request of the current epoch. Any other beat is accepted and
 discarded. Beat ``b`` of a parity chunk is merged into slice ``kind`` at
 beat ``b``, in order. A request is retired after its last beat (one beat
 for a record, 128 for a parity chunk). ``ld_ready`` is low only in reset
-and once six beats are held, five in the merge entries and one in the port
-register.
+and the cycle after it, and once six beats are held, five in the merge
+entries and one in the port register.
 
 The merge entries hold the load data in the margin north of the northwest
 row, beside the load pins and 500 to 630 um from the sequencer. The control
