@@ -264,17 +264,20 @@ Offset    Name               Access Reset        Fields
 ========= ================== ====== ============ =================================================================
 0x000     ID                 RO     0xECE00801   [31:16] 0xECE0, [15:8] NUM_SLOTS, [7:0] revision 0x01
 0x004     CTRL               RW     0            [0] ENABLE. [1] DRAIN, writing 1 starts a drain and clears
-                                                 ENABLE, reads 1 while the drain runs, writing 0 has no effect
-0x008     STATUS             RO     0x00000001   [0] IDLE, [1] DRAINING, [2] BIST_ACTIVE, [11:8] resident slot
-                                                 count
+                                                 ENABLE, reads 1 while the drain runs, writing 0 has no effect.
+                                                 A write with both bits set starts a drain and leaves ENABLE 0
+0x008     STATUS             RO     0x00000001   [0] IDLE, [1] DRAINING, [2] BIST_ACTIVE, [11:8] count of slots
+                                                 that are not FREE (record pending, resident or flushing)
 0x00C     EPOCH              RW     0            [1:0] load tag epoch
 0x010     PARITY_BASE_LO     RW     0            [31:12] address bits 31:12, [11:0] read 0
 0x014     PARITY_BASE_HI     RW     0            [7:0] address bits 39:32
 0x018     RECORD_BASE_LO     RW     0            [31:5] address bits 31:5, [4:0] read 0
 0x01C     RECORD_BASE_HI     RW     0            [7:0] address bits 39:32
 0x020     SCHED_ADDR         RW     0            [5:0] schedule entry {profile, column}
-0x040     SCHED_DATA0..7     WO     0            at 0x040 + 4k, word k of the staged entry (bits [32k +: 32]).
-                                                 Writing SCHED_DATA7 writes all eight words to entry SCHED_ADDR
+0x040     SCHED_DATA0..7     WO     none         at 0x040 + 4k, word k of the staged entry (bits [32k +: 32]).
+                                                 Writing SCHED_DATA7 writes all eight words to entry SCHED_ADDR.
+                                                 The staged words keep their values until written again, and no
+                                                 reset clears them
 0x080     BIST_CTRL          WO     0            [0] START, writing 1 starts a BIST run
 0x084     BIST_STATUS        RO     0            [0] DONE, [1] PASS, [2] ACTIVE
 0x088     BIST_FAIL0         RO     0            fail bits of the 32 slice macros (section 4)
@@ -283,7 +286,8 @@ Offset    Name               Access Reset        Fields
 ========= ================== ====== ============ =================================================================
 
 Unlisted bits read 0 and ignore writes. Reads of the write-only registers
-return 0 without an error. STATUS.IDLE is 1 when no slot is resident, no
+return 0 without an error. A write to a read-only register completes without
+an error and changes nothing. STATUS.IDLE is 1 when every slot is FREE, no
 load or flush is outstanding, no beat is in the pipeline and no completion
 is pending. NUM_SLOTS is 8 in the reset value shown.
 
@@ -343,9 +347,8 @@ Offset Register    Bits   Field       Access Reset  Meaning
 
 The fail bits, PASS and BIST_CYCLES give the result of the last run while
 DONE is 1. A START clears DONE and the fail bits, which read 0 until the
-run ends, and BIST_CYCLES then counts up with the run. A write to a
-read-only BIST register completes without an error and changes nothing. A
-core reset returns every field to 0.
+run ends, and BIST_CYCLES then counts up with the run. A core reset
+returns every field to 0.
 
 4.2 Fail bits
 -------------
