@@ -127,8 +127,8 @@ Port             Dir   Width  Description
 ``fl_data``      out   256    parity beat, or version record (section 2.5)
 ================ ===== ====== ======================================================================
 
-A stripe's flush is 513 beats, parity 0 to 3 with beats 0 to 127 each, then
-the record beat. Flushes do not interleave.
+A stripe's flush is 513 beats, parity 0 to 3 with beats 0 to 127 each, in
+that order, then the record beat. Flushes do not interleave.
 
 1.7 APB
 -------
