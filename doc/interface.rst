@@ -577,8 +577,9 @@ Port                Dir   Width  Description
 ``cfg_addr``        in    6      schedule entry
 ``cfg_data``        in    32     staging word data
 ``bist_start``      in    1      one-cycle pulse
-``bist_done``       out   1      0 from a start until the run ends, then 1 until the next start, 0 after
-                                 reset
+``bist_done``       out   1      0 from the cycle after a start pulse, rises 20N + 3 cycles after the
+                                 cycle of the pulse, with N the words of the engine's macros (N = 64,
+                                 1,283 cycles), then 1 until the next start, 0 after reset
 ``bist_fail``       out   1      valid with ``bist_done``
 ``delta0..delta3``  out   256    delta of parity p on ``deltap``
 =================== ===== ====== =========================================================================
@@ -622,7 +623,7 @@ Port                Dir   Width  Description
 ``rd_valid``        out   1      READ data valid
 ``rd_data``         out   256    beat value, zero where the beat's valid bit is clear
 ``bist_start``      in    1      one-cycle pulse
-``bist_done``       out   1      as in ``ece_xor``
+``bist_done``       out   1      as in ``ece_xor``, with N = 256 (5,123 cycles)
 ``bist_fail``       out   8      bit k for macro k
 =================== ===== ====== =========================================================================
 
