@@ -569,8 +569,9 @@ the merge queue, a started flush has a READ that the flush FIFO has credit
 for, or a CLEAR waits.
 
 When service work is pending and a new chunk's first beat is at the hold
-stage, the hold stage keeps that beat for a service window of 64 cycles
-before granting it. The window ends earlier in the first cycle in which no
+stage, the hold stage keeps that beat for a service window of 64 cycles. A
+first beat waits for the window whether its chunk is then granted or
+dropped. The window ends earlier in the first cycle in which no
 service operation can be issued. With no first beat waiting, service uses
 every cycle. Beats of a dropped chunk use no slice cycle, so service runs
 during them.
