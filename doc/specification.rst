@@ -616,9 +616,16 @@ every chunk a miss that evicts                              31.2 to 56.0 Gb/s, b
 A miss that must wait for an eviction holds its first beat until the whole
 flush has been accepted, which is at least 513 cycles plus the flush
 pipeline, and then for its record's round trip through the controller. The
-first beat of a miss with a clean free slot waits only for the record's
-round trip. Service uses every cycle during these waits, because the
-ingress stream is stopped behind the held beat.
+first beat of a miss with a clean free slot waits for the record's round
+trip, and the first cycle after the record's version is taken can grant it
+if that cycle has cycle parity 0. When the controller sends the parity
+beats right behind the record, they are pending merges by the next cycle,
+so a beat that misses that cycle also waits a service window of up to 64
+cycles (section 6.1). With the controller offering the record beat in the
+cycle after it accepts the request, a miss with a clean free slot is
+granted 10 or 75 cycles after its first beat, depending on the cycle
+parity. Service uses every cycle during these waits, because
+the ingress stream is stopped behind the held beat.
 
 The flush credits cover the READ loop of section 5.8, so a window issues
 one READ in each of its cycles. With hits streaming and no merge pending,
