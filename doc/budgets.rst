@@ -38,7 +38,8 @@ external delay at every partition data port      636.3 ps     70% of 909 ps, min
 
 The external delay is set in the slice's sign-off configuration and in the
 XOR partition's sign-off configuration, as 70% of the period on the input
-and output of every port, with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF
+and output of every port, counted from the mean clock arrival at the
+partition's registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF
 load. A path from a top register to a partition input therefore has 636.3
 ps until the partition pin, and a path from a partition output to a top
 register has the same from the pin. The partition's own check charges the
@@ -147,8 +148,8 @@ own from the ``clk`` pin, padded with delay cells so that the pin's
 arrival at SS is the top's mean register arrival less the partition's
 insertion delay. Where a line is slower than that, the top's registers'
 root is delayed instead. The partition's registers then arrive with the
-top's registers, and the partition budgets count from its clock pin, so
-the partition's own insertion delay to its port registers lies inside its
+top's registers. The partition budgets count from that mean register
+arrival (section 1.1), so the partition's insertion delay lies outside its
 share. The pads are set at SS only.
 
 The partitions' mean register arrivals from their clock pins in their

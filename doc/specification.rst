@@ -1139,9 +1139,11 @@ partition path after uncertainty                 245.7 ps     272.7 ps less 27 p
 
 Each partition's own check charges the 27 ps uncertainty inside its share,
 so a flat path through two partitions has 27 ps more than its budgets need.
-The partition budgets count from the partition's clock pin, so the insertion
-delay to the port registers is inside the partition's share, and sign-off
-checks the skew at port registers. Hold at partition ports is not budgeted.
+The partition budgets count from the mean clock arrival at the partition's
+registers. The insertion delay of the partition's tree therefore lies
+outside its share, because the top feeds the partition's clock pin early
+by that delay (section 2.5). Sign-off checks the skew at port registers.
+Hold at partition ports is not budgeted.
 It is closed on the flat design with extracted parasitics of both levels at
 SS and FF, where the clock arrival at both ends is known. The flat timing
 run, by the project's own script, reports these paths.
