@@ -55,6 +55,7 @@ module ece_tb_apb
     bit [11:0] addr;
     bit [31:0] wdata;
     bit        refused;     // slverr expected
+    bit        either;      // slverr or a normal completion
     bit        compare;     // read data compared under mask
     bit [31:0] want;
     bit [31:0] mask;
@@ -64,15 +65,18 @@ module ece_tb_apb
   command_t  commands[$];
   int        posted      = 0;
   int        served      = 0;
-  bit [31:0] last_rdata = '0;
+  bit [31:0] last_rdata  = '0;
+  bit        last_slverr = 1'b0;
 
   function automatic int post(bit write, bit [11:0] addr, bit [31:0] wdata, bit refused,
-                              bit compare, bit [31:0] want, bit [31:0] mask, string what);
+                              bit compare, bit [31:0] want, bit [31:0] mask, string what,
+                              bit either = 1'b0);
     command_t command;
     command.write   = write;
     command.addr    = addr;
     command.wdata   = wdata;
     command.refused = refused;
+    command.either  = either;
     command.compare = compare;
     command.want    = want;
     command.mask    = mask;
@@ -93,14 +97,15 @@ module ece_tb_apb
       access(command.write, command.addr, command.wdata, rdata, slverr, completed);
       if (!completed)
         fail($sformatf("%s: APB access to %03h did not complete", command.what, command.addr));
-      else if (slverr != command.refused)
+      else if (slverr != command.refused && !command.either)
         fail($sformatf("%s: %s of %03h %s", command.what, command.write ? "write" : "read", command.addr,
                        slverr ? "answered with an error" : "was not refused"));
-      else if (command.compare && ((rdata ^ command.want) & command.mask) != '0)
+      else if (command.compare && !slverr && ((rdata ^ command.want) & command.mask) != '0)
         fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", command.what, command.addr,
                        rdata, command.want, command.mask));
       checks++;
       last_rdata  = rdata;
+      last_slverr = slverr;
       served++;
     end
   end
