@@ -33,9 +33,12 @@ module ece_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
-  real  period_ns = 0.909;
-  logic clk       = 1'b0;
-  logic pclk      = 1'b0;
+  localparam real PCLK_PERIOD_NS = 10.0;
+
+  real     period_ns     = 0.909;
+  logic    clk           = 1'b0;
+  logic    pclk          = 1'b0;
+  realtime clk_rise_time = 0.0;
 
   initial begin
     real high_ns;
@@ -46,7 +49,8 @@ module ece_tb;
     #0.2;
     forever begin
       #(low_ns);
-      clk = 1'b1;
+      clk           = 1'b1;
+      clk_rise_time = $realtime;
       #(high_ns);
       clk = 1'b0;
     end
@@ -56,7 +60,7 @@ module ece_tb;
   initial begin
     #1.37;
     forever begin
-      #5.0;
+      #(PCLK_PERIOD_NS / 2.0);
       pclk = ~pclk;
     end
   end
@@ -1163,6 +1167,166 @@ module ece_tb;
           "after two resets: beats of both earlier epochs did not come back under the third");
     drain("after two resets");
     check(core_resets_seen == 6, $sformatf("%0d core resets seen", core_resets_seen));
+
+    // Short resets against APB accesses, with the engine idle again
+    short_reset_cases();
+    finish_run();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB accesses around a short core reset
+  // --------------------------------------------------------------------------
+
+  localparam int SHORT_RESET_CYCLES = 4;
+
+  bit ready_watch = 1'b0;
+  int ready_high  = 0;
+
+  always @(posedge clk) begin
+    if (ready_watch && ing_ready)
+      ready_high++;
+  end
+
+  // First point at or after the time given that lies halfway between two
+  // clk rising edges, so that rst_n never moves on a clk edge
+  function automatic realtime clk_middle_from(realtime from);
+    real phase;
+    phase = from - clk_rise_time;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    if (phase <= period_ns / 2.0)
+      return from + period_ns / 2.0 - phase;
+    return from + 1.5 * period_ns - phase;
+  endfunction
+
+  function automatic string reset_place(int offset);
+    string unit;
+    unit = (offset == 1 || offset == -1) ? "cycle" : "cycles";
+    if (offset < 0)
+      return $sformatf("rst_n falling %0d clk %s before the setup edge", -offset, unit);
+    return $sformatf("rst_n falling %0d clk %s after the setup edge", offset, unit);
+  endfunction
+
+  // rst_n falls offset clk cycles after the setup edge, or before it when
+  // offset is negative, and rises four cycles later. Macro writes and
+  // ing_ready are counted from the end of the reset, because a write in
+  // flight may take effect before the reset acts.
+  task automatic short_core_reset(input realtime setup_at, input int offset);
+    realtime fall_at;
+    fall_at = clk_middle_from(setup_at + offset * period_ns);
+    #(fall_at - $realtime);
+    rst_n = 1'b0;
+    #(SHORT_RESET_CYCLES * period_ns);
+    rst_n = 1'b1;
+    do
+      @(posedge clk);
+    while (core_in_reset);
+    ece_tb_fault_pkg::macro_writes = 0;
+    ready_high                     = 0;
+  endtask
+
+  // One access whose setup phase begins at the second pclk edge from now,
+  // with a short core reset placed against that edge. It may complete with
+  // apb_slverr or normally.
+  task automatic access_across_reset(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                     input bit [31:0] want, input bit [31:0] mask, input int offset,
+                                     input string what);
+    realtime setup_at;
+    int      ticket;
+    int      resets_before;
+    string   outcome;
+    resets_before = core_resets_seen;
+    @(posedge pclk);
+    setup_at = $realtime + PCLK_PERIOD_NS;
+    ticket   = u_apb.post(write, addr, wdata, 1'b0, !write, want, mask, what, 1'b1);
+    short_core_reset(setup_at, offset);
+    wait (u_apb.served >= ticket);
+    check(u_apb.setup_time > setup_at - 0.01 && u_apb.setup_time < setup_at + 0.01,
+          $sformatf("%s: setup phase at %0.3f ns, expected %0.3f ns", what, u_apb.setup_time, setup_at));
+    check(core_resets_seen == resets_before + 1, $sformatf("%s: the short reset was not seen", what));
+    outcome = u_apb.last_slverr ? "answered with apb_slverr" : "completed normally";
+    $display("NOTE %s: %s", what, outcome);
+  endtask
+
+  // The first read is repeated while it is answered with an error, as
+  // software does after a core reset. Every later access completes normally.
+  task automatic expect_reset_values(input string what);
+    int ticket;
+    int tries;
+    tries = 0;
+    do begin
+      ticket = u_apb.post(1'b0, REG_ID, '0, 1'b0, 1'b1, 32'hECE0_0001, 32'hFFFF_00FF, $sformatf("%s: ID", what), 1'b1);
+      wait (u_apb.served >= ticket);
+      tries++;
+    end while (u_apb.last_slverr && tries < 8);
+    check(!u_apb.last_slverr, $sformatf("%s: ID answered with apb_slverr %0d times after the reset", what, tries));
+    rd_expect(REG_CTRL, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: CTRL", what));
+    rd_expect(REG_EPOCH, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: EPOCH", what));
+    rd_expect(REG_PBASE_LO, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: PARITY_BASE_LO", what));
+    rd_expect(REG_RBASE_LO, 32'h0, 32'hFFFF_FFFF, $sformatf("%s: RECORD_BASE_LO", what));
+    rd_expect(REG_BIST_STATUS, 32'h0, 32'h0000_0007, $sformatf("%s: BIST_STATUS", what));
+    check(ece_tb_fault_pkg::macro_writes == 0,
+          $sformatf("%s: %0d macro writes after the reset, so a BIST run overwrote the schedule", what, ece_tb_fault_pkg::macro_writes));
+    check(ready_high == 0, $sformatf("%s: ing_ready high in %0d cycles after the reset, with ENABLE not set by software", what, ready_high));
+  endtask
+
+  // A case that failed is followed by a full reset, so that what it left
+  // running does not reach the next case
+  task automatic short_reset_case(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                                  input bit [31:0] want, input bit [31:0] mask, input int offset,
+                                  input string what);
+    int errors_before;
+    errors_before = errors;
+    access_across_reset(write, addr, wdata, want, mask, offset, what);
+    expect_reset_values(what);
+    if (errors > errors_before) begin
+      core_reset_assert();
+      repeat (8) @(posedge clk);
+      core_reset_release();
+    end
+  endtask
+
+  // STATUS reads with the reset falling while the read crosses into the core
+  // and while its response crosses back. A STATUS read that completes
+  // normally shows IDLE, as the engine is idle before and after the reset.
+  // Then writes in flight as the reset falls (offsets 0 to 2) and writes
+  // whose setup phase falls inside the reset (offsets -3 to -1). The base
+  // write goes to PARITY_BASE_LO at even offsets and RECORD_BASE_LO at odd
+  // ones.
+  task automatic short_reset_cases();
+    bit [11:0] addr[4];
+    bit [31:0] data[4];
+    string     name[4];
+    bit [31:0] value;
+
+    addr = '{REG_CTRL, REG_EPOCH, REG_PBASE_LO, REG_BIST_CTRL};
+    data = '{32'h1, 32'h3, RUN_PARITY_BASE[31:0], 32'h1};
+    name = '{"CTRL", "EPOCH", "PARITY_BASE_LO", "BIST_CTRL"};
+    ready_watch = 1'b1;
+    for (int offset = 14; offset <= 38; offset += 8)
+      short_reset_case(1'b0, REG_STATUS, '0, 32'h1, 32'h0000_0F07, offset,
+                       $sformatf("STATUS read, %s", reset_place(offset)));
+    foreach (addr[t]) begin
+      for (int offset = -3; offset <= 2; offset++) begin
+        if (addr[t] == REG_PBASE_LO && offset % 2 != 0)
+          short_reset_case(1'b1, REG_RBASE_LO, RUN_RECORD_BASE[31:0], '0, '0, offset,
+                           $sformatf("RECORD_BASE_LO write %08h, %s", RUN_RECORD_BASE[31:0], reset_place(offset)));
+        else
+          short_reset_case(1'b1, addr[t], data[t], '0, '0, offset,
+                           $sformatf("%s write %08h, %s", name[t], data[t], reset_place(offset)));
+      end
+    end
+    // ing_ready rises once software sets ENABLE
+    ready_watch = 1'b0;
+    wr(REG_CTRL, 32'h1);
+    repeat (4) @(posedge clk);
+    check(ing_ready, "ing_ready still low after ENABLE was set");
+    rd(REG_CTRL, value);
+    check(value[0], $sformatf("CTRL reads %08h after ENABLE was set", value));
+  endtask
+
+  task automatic test_csr_reset();
+    power_up();
+    short_reset_cases();
     finish_run();
   endtask
 
@@ -1923,6 +2087,7 @@ module ece_tb;
       "bist":       begin limit_cycles = 60000;  test_bist();       end
       "bist_fault": begin limit_cycles = 40000;  test_bist_fault(); end
       "core_reset": begin limit_cycles = 120000; test_core_reset(); end
+      "csr_reset":  begin limit_cycles = 20000;  test_csr_reset();  end
       "apb_reset":  begin limit_cycles = 80000;  test_apb_reset();  end
       "evict":      begin limit_cycles = 120000; test_evict();      end
       "rewrite":    begin limit_cycles = 160000; test_rewrite();    end
