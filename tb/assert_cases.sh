@@ -21,7 +21,10 @@ usage: tb/assert_cases.sh [options]
 The rtl case runs every bench run on the RTL with tb/ece_tb_asserts.sv bound
 in, and passes when each ends in BENCH PASS with no assertion failed. Each
 broken case copies rtl/, breaks the invariant that its assertion states, and
-passes only when that assertion fails in the named run.
+passes only when that assertion fails in the named run. response_held has
+no broken copy, because the RTL itself breaks it: its core reset sets
+response_error under a pending capture, which the short resets at the end
+of +test=core_reset bring about, so the rtl case fails there.
 EOF
 }
 

@@ -167,6 +167,53 @@ module ece_tb_reset_delta_checks (
 endmodule
 
 // ----------------------------------------------------------------------------
+// Register response under the APB side's capture
+// ----------------------------------------------------------------------------
+
+module ece_tb_response_checks (
+  input  logic        clk,
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        apb_reset_sync,
+  input  logic        acknowledge,
+  input  logic        acknowledge_sync,
+  input  logic        response_error,
+  input  logic [31:0] response_data
+);
+
+  logic armed;
+  logic acknowledge_taken;
+  logic capture_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // The APB side registers apb_slverr and apb_rdata at the first pclk edge
+  // that sees acknowledge_sync equal to its request phase, so
+  // acknowledge_taken, one pclk edge behind acknowledge_sync, is the phase
+  // whose response it has taken. The capture is pending from the clk edge
+  // that toggles acknowledge until that pclk edge. During an APB reset the
+  // acknowledge follows the request with no capture, so it is left out. The
+  // core's own view of the APB reset is not used, because a core reset
+  // stretches it.
+  always_ff @(posedge pclk) begin
+    acknowledge_taken <= acknowledge_sync;
+  end
+
+  assign capture_pending = acknowledge != acknowledge_taken;
+
+  response_held: assert property (
+    @(posedge clk) disable iff (!armed || !apb_reset_sync)
+    $past(capture_pending) |-> $stable(response_error) && $stable(response_data)
+  ) else $error("response_held: response error %0b data %08h changed before the APB side took the response (acknowledge %0b, taken %0b)",
+                response_error, response_data, acknowledge, acknowledge_taken);
+
+endmodule
+
+// ----------------------------------------------------------------------------
 // Binds
 // ----------------------------------------------------------------------------
 
@@ -214,4 +261,15 @@ bind ece_top ece_tb_reset_delta_checks u_reset_delta_checks (
                  u_slice2.read_valid && u_slice2.read_update,
                  u_slice1.read_valid && u_slice1.read_update,
                  u_slice0.read_valid && u_slice0.read_update})
+);
+
+bind ece_csr ece_tb_response_checks u_response_checks (
+  .clk              (clk),
+  .pclk             (pclk),
+  .rst_n            (rst_n),
+  .apb_reset_sync   (apb_reset_sync),
+  .acknowledge      (acknowledge),
+  .acknowledge_sync (acknowledge_sync),
+  .response_error   (response_error),
+  .response_data    (response_data)
 );
