@@ -267,13 +267,27 @@ if {$stage ne "synth"} {
     }
     lappend lengths $length
 
-    # From placement on, a chain's scan output is held low outside shift.
+    # From placement on, a chain's scan output is held low outside shift by
+    # an AND2 behind the port's buffers.
     if {$stage ni {synth floorplan}} {
       set gated 0
-      foreach iterm [[[$block findBTerm "scan_out\[$k\]"] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match AND2* [[$inst getMaster] getName]]} {
-          set gated [scan_enabled $inst $iterm]
+      set net   [[$block findBTerm "scan_out\[$k\]"] getNet]
+      for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver $iterm
+          }
+        }
+        set net "NULL"
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        if {[string match AND2* [[$inst getMaster] getName]]} {
+          set gated [scan_enabled $inst $driver]
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          set net [[$inst findITerm A] getNet]
         }
       }
       if {!$gated} {
