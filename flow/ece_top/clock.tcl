@@ -235,7 +235,7 @@ proc top_insertion {master} {
 # strips' mean arrivals meet at SS. Sinks in the channels between the
 # partitions join the strip whose root is nearest.
 set ::top_strip_cell  BUFx24_ASAP7_75t_L
-set ::top_strip_names {south west notch north}
+set ::top_strip_names $::env(TOP_CLOCK_STRIPS)
 
 # Strip of a point (dbu): south, west, notch or north (the margin above the
 # northwest row), or "" for a channel
@@ -330,6 +330,11 @@ proc top_strip_roots {} {
   foreach strip $::top_strip_names {
     if {![dict exists $groups $strip]} {
       utl::error FLW 989 "No clock sink in the $strip strip."
+    }
+  }
+  foreach strip [dict keys $groups] {
+    if {$strip ni $::top_strip_names} {
+      utl::error FLW 978 "The $strip strip holds clock sinks but is not in TOP_CLOCK_STRIPS."
     }
   }
 

@@ -71,11 +71,14 @@ ece_top-place: ece_top-floorplan
 # (98 against 91 ps in the notch strip), where the default clusters and
 # repeaters added after balancing had left repeater nets of 11 to 21
 # leaves over up to 109 um.
+# The strips' names set the trees that clock.tcl makes and the nets that
+# the tree builder is given, so both come from this one list.
+TOP_CLOCK_STRIPS := south west notch north
 TOP_CTS_ARGS := -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
                 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
                 -root_buf BUFx24_ASAP7_75t_L -distance_between_buffers 60 \
                 -repair_clock_nets -no_insertion_delay \
-                -clk_nets {clkstrip_south_net clkstrip_west_net clkstrip_notch_net pclk}
+                -clk_nets {$(TOP_CLOCK_STRIPS:%=clkstrip_%_net) pclk}
 
 # The top's stages run on 12 threads, a fixed count of their own, because
 # its detailed route is the longest step of the build.
@@ -85,6 +88,7 @@ ece_top-cts: ece_top-place
 	@$(STAGE) $(BUILD)/ece_top/cts \
 	  'cp $(BUILD)/ece_top/place/3_place.odb $(BUILD)/ece_top/place/3_place.sdc $(BUILD)/ece_top/cts/ && \
 	   $(call orfs,ece_top,cts) PRE_CTS_TCL=flow/ece_top/pre_cts.tcl POST_CTS_TCL=flow/scripts/top_post_cts.tcl \
+	     TOP_CLOCK_STRIPS="$(TOP_CLOCK_STRIPS)" \
 	     CTS_ARGS="$(TOP_CTS_ARGS)" TNS_END_PERCENT=10 do-4_1_cts do-4_cts && \
 	   $(call top_check,cts,$(BUILD)/ece_top/cts/4_cts.odb) && \
 	   $(call timing,ece_top,cts,$(BUILD)/ece_top/cts/4_cts.odb,placement)' \
