@@ -299,6 +299,10 @@ following cases:
 
 * an unmapped offset,
 * any access while the core domain is in reset,
+* any access whose request reaches the core domain before the core domain
+  has exchanged its reset with the APB side (design specification, section
+  2.3), which ends at most four ``pclk`` cycles after the reset asserts, or
+  in the first cycle after the reset if that is later,
 * a write to SCHED_ADDR or SCHED_DATA0..7 while ENABLE is 1 or BIST is active,
 * a write to EPOCH, PARITY_BASE_LO/HI or RECORD_BASE_LO/HI while ENABLE is 1
   or STATUS.IDLE is 0,
@@ -764,8 +768,10 @@ after ``rst_n`` falls, ``ing_ready``, ``ld_ready``, ``fl_valid``,
 transfer in an earlier cycle is complete. The engine loses what the design
 specification, section 2.3, lists. The DRAM holds whole beats only. An APB
 access during the reset completes with ``apb_slverr``. An access already in
-flight when the reset asserts completes either with ``apb_slverr`` or
-normally, and in both cases the registers then hold their reset values.
+flight when the reset asserts, or whose setup phase begins during the reset,
+completes either with ``apb_slverr`` or normally, and in both cases the
+registers then hold their reset values. An access that completes normally
+was performed before the reset.
 
 6.12 APB reset in mid-traffic
 -----------------------------
@@ -784,10 +790,12 @@ accepted from the first cycle after ENABLE takes effect. ``ld_ready`` is 0
 in the first cycle and rises one edge later, at the fourth ``clk`` edge
 after ``rst_n`` rises, so a load beat offered in the first cycle is
 accepted in the second and discarded. ``fl_valid``, ``cpl_valid`` and
-``ld_req_valid`` are 0. An APB access that begins within a few ``pclk``
-cycles after the core reset ends completes either with ``apb_slverr`` or
-normally. Once one access has
-completed normally, every later one does until the next core reset.
+``ld_req_valid`` are 0. An APB access that begins within four ``pclk``
+cycles after the core reset asserted, or within two after it ends,
+completes either with ``apb_slverr`` or normally (section 3.1). Once one
+access has completed normally, every later one does until the next core
+reset. While ``pclk`` is stopped the exchange of section 3.1 waits, so the
+first access after ``pclk`` restarts may complete with ``apb_slverr``.
 
 In the first ``pclk`` cycle after an APB reset ends, an access completes
 normally, with the value held in the core domain.

@@ -23,7 +23,10 @@ module ece_apb_slave (
   output logic [31:0] request_wdata,
   input  logic        acknowledge_sync,
   input  logic        response_error,
-  input  logic [31:0] response_data
+  input  logic [31:0] response_data,
+
+  input  logic        reset_flag_sync,
+  output logic        reset_ack
 );
 
   logic        live;
@@ -97,6 +100,22 @@ module ece_apb_slave (
       request_addr  <= apb_addr;
       request_write <= apb_write;
       request_wdata <= apb_wdata;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Core reset handshake
+  // ----------------------------------------------------------------------------
+
+  // The core's reset flag is returned through one more register, so the core
+  // sees it only after every request launched before the flag was seen here
+  // has reached the core. It is cleared in an APB reset, which makes it known
+  // from power-up.
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      reset_ack <= 1'b0;
+    end else begin
+      reset_ack <= reset_flag_sync;
     end
   end
 

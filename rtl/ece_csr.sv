@@ -52,6 +52,10 @@ module ece_csr #(
   logic        acknowledge_sync;
   logic        response_error;
   logic [31:0] response_data;
+  logic        reset_flag;
+  logic        reset_flag_sync;
+  logic        reset_ack;
+  logic        reset_ack_sync;
 
   logic        bist_request;
   logic        bist_done;
@@ -81,16 +85,18 @@ module ece_csr #(
     .request_wdata    (request_wdata),
     .acknowledge_sync (acknowledge_sync),
     .response_error   (response_error),
-    .response_data    (response_data)
+    .response_data    (response_data),
+    .reset_flag_sync  (reset_flag_sync),
+    .reset_ack        (reset_ack)
   );
 
   // ----------------------------------------------------------------------------
   // Handshake synchronizers
   // ----------------------------------------------------------------------------
 
-  // Only the request and acknowledge phases and the APB reset state cross.
-  // The held request and the response are sampled on the far side after the
-  // phase change has been seen.
+  // Only the request and acknowledge phases, the core reset handshake and the
+  // APB reset state cross. The held request and the response are sampled on
+  // the far side after the phase change has been seen.
   ece_sync u_sync_request (
     .clk (clk),
     .d   (request),
@@ -101,6 +107,18 @@ module ece_csr #(
     .clk (pclk),
     .d   (acknowledge),
     .q   (acknowledge_sync)
+  );
+
+  ece_sync u_sync_reset_flag (
+    .clk (pclk),
+    .d   (reset_flag),
+    .q   (reset_flag_sync)
+  );
+
+  ece_sync u_sync_reset_ack (
+    .clk (clk),
+    .d   (reset_ack),
+    .q   (reset_ack_sync)
   );
 
   ece_sync u_sync_apb_reset (
@@ -120,6 +138,8 @@ module ece_csr #(
     .rst_n           (rst_n),
     .request_sync    (request_sync),
     .apb_reset_sync  (apb_reset_sync),
+    .reset_ack       (reset_ack_sync),
+    .reset_flag      (reset_flag),
     .request_addr    (request_addr),
     .request_write   (request_write),
     .request_wdata   (request_wdata),

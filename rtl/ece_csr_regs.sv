@@ -11,6 +11,8 @@ module ece_csr_regs #(
 
   input  logic        request_sync,
   input  logic        apb_reset_sync,
+  input  logic        reset_ack,
+  output logic        reset_flag,
   input  logic [11:0] request_addr,
   input  logic        request_write,
   input  logic [31:0] request_wdata,
@@ -67,6 +69,11 @@ module ece_csr_regs #(
 
   logic [1:0]   apb_reset_tail;
   logic         apb_in_reset;
+  logic         reset_previous;
+  logic         reset_start;
+  logic         reset_hold;
+  logic         pending;
+  logic         decline;
   logic         decode;
   logic         access;
   logic         access_phase;
@@ -101,13 +108,53 @@ module ece_csr_regs #(
   assign apb_in_reset = ~apb_reset_sync | (|apb_reset_tail);
 
   // ----------------------------------------------------------------------------
+  // Core reset handshake
+  // ----------------------------------------------------------------------------
+
+  // A request launched before the APB side could see a core reset may reach
+  // the core after the branches release. Requests are therefore declined from
+  // the reset until the APB side has returned reset_flag through its own
+  // register, which takes at least two pclk edges after the flag rises, so
+  // every request launched ahead of that has arrived and been declined. Each
+  // reset first waits for a low acknowledge, so a late acknowledge of an
+  // earlier reset is never taken for this one. A long reset finishes the
+  // exchange while it is held.
+  always_ff @(posedge clk) begin
+    reset_previous <= rst_n;
+  end
+
+  assign reset_start = ~rst_n & reset_previous;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_hold <= 1'b1;
+      if (reset_start) begin
+        reset_flag <= 1'b0;
+      end else if (!reset_ack) begin
+        reset_flag <= 1'b1;
+      end
+    end else if (reset_hold) begin
+      if (!reset_flag) begin
+        if (!reset_ack) begin
+          reset_flag <= 1'b1;
+        end
+      end else if (reset_ack) begin
+        reset_hold <= 1'b0;
+        reset_flag <= 1'b0;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
   // Request capture
   // ----------------------------------------------------------------------------
 
   // A request is new while its phase differs from the acknowledge phase. The
   // held request is taken once, decoded in the next cycle, performed in the
   // cycle after, and answered by copying its phase.
-  assign access_start = (request_sync ^ acknowledge) & ~decode & ~access & ~apb_in_reset;
+  assign pending      = request_sync ^ acknowledge;
+  assign decline      = apb_in_reset | reset_hold;
+  assign access_start = pending & ~decode & ~access & ~decline;
 
   always_ff @(posedge clk) begin
     if (access_start) begin
@@ -234,22 +281,25 @@ module ece_csr_regs #(
   // Response
   // ----------------------------------------------------------------------------
 
-  // During a core reset or an APB reset the acknowledge follows the request
-  // phase with an error, so a request that meets either reset is answered
-  // without being performed, and no stale phase is left to act on afterwards.
+  // A request that meets a core reset, the reset handshake or an APB reset is
+  // answered with an error and not performed. The response changes only
+  // together with the acknowledge phase, because the APB side may be taking
+  // an earlier response until its request phase changes again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      decode         <= 1'b0;
-      access         <= 1'b0;
-      acknowledge    <= request_sync;
-      response_error <= 1'b1;
+      decode      <= 1'b0;
+      access      <= 1'b0;
+      acknowledge <= request_sync;
+      if (pending) begin
+        response_error <= 1'b1;
+      end
     end else begin
       decode <= access_start;
       access <= decode;
       if (access) begin
         acknowledge    <= access_phase;
         response_error <= refuse;
-      end else if (apb_in_reset) begin
+      end else if (decline && pending && !decode) begin
         acknowledge    <= request_sync;
         response_error <= 1'b1;
       end

@@ -133,6 +133,11 @@ from   = ["u_csr.u_apb.request", "u_csr.u_regs.acknowledge"]
 reason = "request and acknowledge phases of the APB register handshake, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_csr.u_regs.reset_flag", "u_csr.u_apb.reset_ack"]
+reason = "core reset flag and its return from the APB side's register, each into a two-stage synchronizer; the core declines requests until the return arrives (specification, section 2.4)"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset_sync.stage1"]
