@@ -266,7 +266,7 @@ Offset    Name               Access Reset        Fields
 0x004     CTRL               RW     0            [0] ENABLE. [1] DRAIN, writing 1 starts a drain and clears
                                                  ENABLE, reads 1 while the drain runs, writing 0 has no effect.
                                                  A write with both bits set starts a drain and leaves ENABLE 0
-0x008     STATUS             RO     0x00000001   [0] IDLE, [1] DRAINING, [2] BIST_ACTIVE, [11:8] count of slots
+0x008     STATUS             RO     0x00000000   [0] IDLE, [1] DRAINING, [2] BIST_ACTIVE, [11:8] count of slots
                                                  that are not FREE (record pending, resident or flushing)
 0x00C     EPOCH              RW     0            [1:0] load tag epoch
 0x010     PARITY_BASE_LO     RW     0            [31:12] address bits 31:12, [11:0] read 0
@@ -289,7 +289,9 @@ Unlisted bits read 0 and ignore writes. Reads of the write-only registers
 return 0 without an error. A write to a read-only register completes without
 an error and changes nothing. STATUS.IDLE is 1 when every slot is FREE, no
 load or flush is outstanding, no beat is in the pipeline and no completion
-is pending. NUM_SLOTS is 8 in the reset value shown.
+is pending, and it rises only after 15 cycles with no slice operation, so
+it reads 0 in a core reset and until the 16th ``clk`` edge after the reset
+ends. NUM_SLOTS is 8 in the reset value shown.
 
 3.1 Error responses
 -------------------
