@@ -14,17 +14,14 @@ usage: tb/assert_cases.sh [options]
                 (the newest build/signoff/*/bench)
   --case NAME   rtl, or one broken copy: flush_values_held,
                 flush_start_idle, write_register_fresh, read_bus_valid,
-                reset_delta_unused
+                reset_delta_unused, response_held
                 (all)
   --work DIR    build folder (build/assert_cases)
   --jobs N      runs side by side, at most 4 (4)
 The rtl case runs every bench run on the RTL with tb/ece_tb_asserts.sv bound
 in, and passes when each ends in BENCH PASS with no assertion failed. Each
 broken case copies rtl/, breaks the invariant that its assertion states, and
-passes only when that assertion fails in the named run. response_held has
-no broken copy, because the RTL itself breaks it: its core reset sets
-response_error under a pending capture, which the short resets at the end
-of +test=core_reset bring about, so the rtl case fails there.
+passes only when that assertion fails in the named run.
 EOF
 }
 
@@ -96,13 +93,14 @@ case_file() {
     flush_values_held|flush_start_idle) echo ece_sequencer.sv ;;
     write_register_fresh|reset_delta_unused) echo ece_slice.sv ;;
     read_bus_valid) echo ece_flush_arbiter.sv ;;
+    response_held) echo ece_csr_regs.sv ;;
   esac
 }
 
 case_run() {
   case $1 in
     flush_values_held|flush_start_idle|write_register_fresh|read_bus_valid) echo "+test=evict" ;;
-    reset_delta_unused) echo "+test=core_reset" ;;
+    reset_delta_unused|response_held) echo "+test=core_reset" ;;
   esac
 }
 
@@ -111,6 +109,7 @@ case_run() {
 # Slice rd_valid rises in the cycle that loads the write register
 # The flush arbiter takes every read bus, valid or not
 # The slice takes the core reset one edge after the XOR partition
+# The register file sets response_error in every core reset cycle
 case_break() {
   local file=$1
   case $2 in
@@ -145,6 +144,12 @@ case_break() {
         -e "s/^    reset_n <= rst_n;\$/    reset_early <= rst_n;\n    reset_n     <= reset_early;/" \
         "$file"
       grep -q "reset_n     <= reset_early;" "$file" && grep -q "logic reset_early;" "$file"
+      ;;
+    response_held)
+      sed -i \
+        -e "s/^      if (pending) begin\$/      if (1'b1) begin/" \
+        "$file"
+      grep -q "^      if (1'b1) begin\$" "$file"
       ;;
     *)
       return 1
@@ -257,7 +262,7 @@ check_broken() {
 # Cases
 # ----------------------------------------------------------------------------
 
-cases=(rtl flush_values_held flush_start_idle write_register_fresh read_bus_valid reset_delta_unused)
+cases=(rtl flush_values_held flush_start_idle write_register_fresh read_bus_valid reset_delta_unused response_held)
 if [ -n "$only" ]; then
   if [[ " ${cases[*]} " != *" $only "* ]]; then
     echo "error: no case $only"
