@@ -134,7 +134,7 @@ A request that the APB side launched before it could see a core reset can
 reach the register file after the reset branches release. The register
 file therefore declines every request, with an error and without
 performing it, from its branch's reset until the APB side has returned its
-reset flag. The flag rises in the second cycle of the reset and crosses to
+reset flag. The flag rises two edges after the branch asserts and crosses to
 ``pclk`` through a two-stage synchronizer, the APB side copies it into a
 register, and that register crosses back through a two-stage synchronizer
 on ``clk``. The return thus comes at least two ``pclk`` edges after the
