@@ -1178,6 +1178,9 @@ module ece_tb;
   // --------------------------------------------------------------------------
 
   localparam int SHORT_RESET_CYCLES = 4;
+  localparam int PAIR_GAP_FIRST     = 16;
+  localparam int PAIR_GAP_LAST      = 48;
+  localparam int PAIR_OFFSET        = 9;
 
   bit ready_watch = 1'b0;
   int ready_high  = 0;
@@ -1315,6 +1318,11 @@ module ece_tb;
                            $sformatf("%s write %08h, %s", name[t], data[t], reset_place(offset)));
       end
     end
+
+    // two resets in a row against a CTRL write
+    for (int gap = PAIR_GAP_FIRST; gap <= PAIR_GAP_LAST; gap++)
+      reset_pair_case(gap, PAIR_OFFSET);
+
     // ing_ready rises once software sets ENABLE
     ready_watch = 1'b0;
     wr(REG_CTRL, 32'h1);
@@ -1322,6 +1330,70 @@ module ece_tb;
     check(ing_ready, "ing_ready still low after ENABLE was set");
     rd(REG_CTRL, value);
     check(value[0], $sformatf("CTRL reads %08h after ENABLE was set", value));
+  endtask
+
+  // Two short resets, the second gap clk cycles after the first, against a
+  // write of CTRL = ENABLE whose setup edge comes offset clk cycles before
+  // the second reset. At an offset of 9 the second reset falls just before
+  // the access phase, so the request reaches the core after that reset ends.
+  // As the gap grows, the first reset's return reaches the core together
+  // with the request, in the second reset's first two cycles, and then
+  // before that reset. CTRL is written because EPOCH and the bases are
+  // refused while STATUS.IDLE is 0, as it is when the request arrives.
+  task automatic access_across_reset_pair(input int gap, input int offset, input string what);
+    realtime setup_at;
+    realtime second_at;
+    int      ticket;
+    int      resets_before;
+    string   outcome;
+    resets_before = core_resets_seen;
+    @(posedge pclk);
+    setup_at  = $realtime + 6 * PCLK_PERIOD_NS;
+    second_at = clk_middle_from(setup_at + offset * period_ns);
+    fork
+      begin
+        #(second_at - gap * period_ns - $realtime);
+        rst_n = 1'b0;
+        #(SHORT_RESET_CYCLES * period_ns);
+        rst_n = 1'b1;
+        #(second_at - $realtime);
+        rst_n = 1'b0;
+        #(SHORT_RESET_CYCLES * period_ns);
+        rst_n = 1'b1;
+        do
+          @(posedge clk);
+        while (core_in_reset);
+        ece_tb_fault_pkg::macro_writes = 0;
+        ready_high                     = 0;
+      end
+      begin
+        #(setup_at - PCLK_PERIOD_NS / 2.0 - $realtime);
+        ticket = u_apb.post(1'b1, REG_CTRL, 32'h1, 1'b0, 1'b0, '0, '0, what, 1'b1);
+      end
+    join
+    wait (u_apb.served >= ticket);
+    check(u_apb.setup_time > setup_at - 0.01 && u_apb.setup_time < setup_at + 0.01,
+          $sformatf("%s: setup phase at %0.3f ns, expected %0.3f ns", what, u_apb.setup_time, setup_at));
+    check(core_resets_seen == resets_before + 2, $sformatf("%s: %0d core resets seen, expected 2", what, core_resets_seen - resets_before));
+    outcome = u_apb.last_slverr ? "answered with apb_slverr" : "completed normally";
+    $display("NOTE %s: %s", what, outcome);
+  endtask
+
+  // After a failed case the full reset's exchange is left to finish, so that
+  // its return is low again when the next pair starts
+  task automatic reset_pair_case(input int gap, input int offset);
+    string what;
+    int    errors_before;
+    what          = $sformatf("CTRL write 00000001, second reset %0d clk cycles after the first, %s", gap, reset_place(offset));
+    errors_before = errors;
+    access_across_reset_pair(gap, offset, what);
+    expect_reset_values(what);
+    if (errors > errors_before) begin
+      core_reset_assert();
+      repeat (8) @(posedge clk);
+      core_reset_release();
+      repeat (16) @(posedge pclk);
+    end
   endtask
 
   task automatic test_csr_reset();
@@ -2087,7 +2159,7 @@ module ece_tb;
       "bist":       begin limit_cycles = 60000;  test_bist();       end
       "bist_fault": begin limit_cycles = 40000;  test_bist_fault(); end
       "core_reset": begin limit_cycles = 120000; test_core_reset(); end
-      "csr_reset":  begin limit_cycles = 20000;  test_csr_reset();  end
+      "csr_reset":  begin limit_cycles = 45000;  test_csr_reset();  end
       "apb_reset":  begin limit_cycles = 80000;  test_apb_reset();  end
       "evict":      begin limit_cycles = 120000; test_evict();      end
       "rewrite":    begin limit_cycles = 160000; test_rewrite();    end
