@@ -304,7 +304,9 @@ following cases:
 * any access whose request reaches the core domain before the core domain
   has exchanged its reset with the APB side (design specification, section
   2.3), which ends at most four ``pclk`` cycles after the reset asserts, or
-  in the first cycle after the reset if that is later,
+  in the first cycle after the reset if that is later, and up to seven
+  ``pclk`` cycles later when the reset begins within that time of an
+  earlier one,
 * a write to SCHED_ADDR or SCHED_DATA0..7 while ENABLE is 1 or BIST is active,
 * a write to EPOCH, PARITY_BASE_LO/HI or RECORD_BASE_LO/HI while ENABLE is 1
   or STATUS.IDLE is 0,

@@ -133,22 +133,25 @@ load port accepts beats from the second cycle after the reset (section
 A request that the APB side launched before it could see a core reset can
 reach the register file after the reset branches release. The register
 file therefore declines every request, with an error and without
-performing it, from its branch's reset until the APB side has returned its
-reset flag. The flag rises two edges after the branch asserts and crosses to
-``pclk`` through a two-stage synchronizer, the APB side copies it into a
-register, and that register crosses back through a two-stage synchronizer
-on ``clk``. The return thus comes at least two ``pclk`` edges after the
-flag was first seen, after every request launched before then has arrived.
-The flag falls and requests are performed again once the return has been
-seen and the reset has ended, at most four ``pclk`` cycles after the reset
-asserts. A reset held longer completes the exchange while it is held. A
-reset first waits for the return to be low, so a return left over from an
-earlier reset is never taken for its own, and a second reset within four
-``pclk`` cycles of the first can add four more. Independently, the APB side
-refuses at once, with no request, while its own synchronizer sees the core
-synchronizer's output asserted. The response register changes only together
-with the acknowledge phase, so a response that the APB side is taking stays
-stable through a core reset.
+performing it, from its branch's reset until an exchange of its reset flag
+that began after the reset has come back. The flag rises two edges after
+the branch asserts and crosses to ``pclk`` through a two-stage
+synchronizer, the APB side copies it into a register, and that register
+crosses back through a two-stage synchronizer on ``clk``. The return thus
+comes at least two ``pclk`` edges after the flag was first seen, after
+every request launched before then has arrived. The flag falls and
+requests are performed again once the return has been seen and the reset
+has ended, at most four ``pclk`` cycles after the reset asserts. A reset
+held longer completes the exchange while it is held. An exchange still
+open when a reset begins may already have been seen by the APB side, so it
+is finished and its return let fall before the reset's own exchange
+starts, which can add seven ``pclk`` cycles. While the APB side is in
+reset it launches nothing, so an exchange started then counts as the
+reset's own. Independently, the APB side refuses at once, with no request,
+while its own synchronizer sees the core synchronizer's output asserted.
+The response register changes only together with the acknowledge phase,
+so a response that the APB side is taking stays stable through a core
+reset.
 
 2.4 APB reset alone
 -------------------

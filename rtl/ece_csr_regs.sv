@@ -71,6 +71,7 @@ module ece_csr_regs #(
   logic         apb_in_reset;
   logic         reset_previous;
   logic         reset_start;
+  logic         reset_renew;
   logic         reset_hold;
   logic         pending;
   logic         decline;
@@ -113,12 +114,15 @@ module ece_csr_regs #(
 
   // A request launched before the APB side could see a core reset may reach
   // the core after the branches release. Requests are therefore declined from
-  // the reset until the APB side has returned reset_flag through its own
-  // register, which takes at least two pclk edges after the flag rises, so
-  // every request launched ahead of that has arrived and been declined. Each
-  // reset first waits for a low acknowledge, so a late acknowledge of an
-  // earlier reset is never taken for this one. A long reset finishes the
-  // exchange while it is held.
+  // the reset until an exchange of reset_flag that began after the reset has
+  // come back through the APB side's register, at least two pclk edges after
+  // the flag rose, when every request launched ahead of it has arrived. An
+  // exchange still open when a reset begins may already have been seen by
+  // the APB side, so it is finished and its return let fall before the
+  // reset's own exchange starts. A long reset finishes the exchange while it
+  // is held. While the APB side is in reset it launches nothing, so an
+  // exchange started then counts as the reset's own, which also makes the
+  // handshake known from power-up.
   always_ff @(posedge clk) begin
     reset_previous <= rst_n;
   end
@@ -126,22 +130,34 @@ module ece_csr_regs #(
   assign reset_start = ~rst_n & reset_previous;
 
   always_ff @(posedge clk) begin
+    if (!apb_reset_sync) begin
+      reset_renew <= 1'b0;
+    end else if (reset_start) begin
+      reset_renew <= 1'b1;
+    end else if (!reset_flag && !reset_ack) begin
+      reset_renew <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!apb_reset_sync) begin
+      reset_flag <= 1'b1;
+    end else if (reset_renew) begin
+      if (!reset_flag && !reset_ack) begin
+        reset_flag <= 1'b1;
+      end else if (reset_flag && reset_ack) begin
+        reset_flag <= 1'b0;
+      end
+    end else if (reset_flag && reset_ack && rst_n) begin
+      reset_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_hold <= 1'b1;
-      if (reset_start) begin
-        reset_flag <= 1'b0;
-      end else if (!reset_ack) begin
-        reset_flag <= 1'b1;
-      end
-    end else if (reset_hold) begin
-      if (!reset_flag) begin
-        if (!reset_ack) begin
-          reset_flag <= 1'b1;
-        end
-      end else if (reset_ack) begin
-        reset_hold <= 1'b0;
-        reset_flag <= 1'b0;
-      end
+    end else if (!reset_renew && reset_flag && reset_ack) begin
+      reset_hold <= 1'b0;
     end
   end
 
