@@ -1177,10 +1177,13 @@ module ece_tb;
   // APB accesses around a short core reset
   // --------------------------------------------------------------------------
 
-  localparam int SHORT_RESET_CYCLES = 4;
-  localparam int PAIR_GAP_FIRST     = 16;
-  localparam int PAIR_GAP_LAST      = 48;
-  localparam int PAIR_OFFSET        = 9;
+  localparam int SHORT_RESET_CYCLES   = 4;
+  localparam int PAIR_GAP_FIRST       = 16;
+  localparam int PAIR_GAP_LAST        = 48;
+  localparam int PAIR_OFFSET          = 9;
+  localparam int PAIR_OFFSET_FIRST    = -3;
+  localparam int PAIR_SAMPLE_GAP_LAST = 40;
+  localparam int PAIR_SAMPLE_GAP_STEP = 4;
 
   bit ready_watch = 1'b0;
   int ready_high  = 0;
@@ -1320,6 +1323,9 @@ module ece_tb;
     end
 
     // two resets in a row against a CTRL write
+    for (int offset = PAIR_OFFSET_FIRST; offset < PAIR_OFFSET; offset++)
+      for (int gap = PAIR_GAP_FIRST; gap <= PAIR_SAMPLE_GAP_LAST; gap += PAIR_SAMPLE_GAP_STEP)
+        reset_pair_case(gap, offset);
     for (int gap = PAIR_GAP_FIRST; gap <= PAIR_GAP_LAST; gap++)
       reset_pair_case(gap, PAIR_OFFSET);
 
@@ -1333,13 +1339,19 @@ module ece_tb;
   endtask
 
   // Two short resets, the second gap clk cycles after the first, against a
-  // write of CTRL = ENABLE whose setup edge comes offset clk cycles before
-  // the second reset. At an offset of 9 the second reset falls just before
-  // the access phase, so the request reaches the core after that reset ends.
-  // As the gap grows, the first reset's return reaches the core together
-  // with the request, in the second reset's first two cycles, and then
-  // before that reset. CTRL is written because EPOCH and the bases are
-  // refused while STATUS.IDLE is 0, as it is when the request arrives.
+  // write of CTRL = ENABLE. The second reset falls offset clk cycles after
+  // the write's setup edge, or before it when offset is negative. A register
+  // file that takes the first reset's return for the second's performs the
+  // write after the reset at offsets -2 to 8. From -1 to 7 it does so over
+  // at least ten consecutive gaps between 16 and 34, so every fourth gap is
+  // enough there. At -2 and 8 the failing gaps are fewer and move with the
+  // clk phase at the pclk edges, so one run can miss them. At an offset of 9
+  // the second reset falls just before the access phase, so the request
+  // reaches the core after that reset ends. As the gap grows, the first
+  // reset's return reaches the core together with the request, in the second
+  // reset's first two cycles, and then before that reset. CTRL is written
+  // because EPOCH and the bases are refused while STATUS.IDLE is 0, as it is
+  // when the request arrives.
   task automatic access_across_reset_pair(input int gap, input int offset, input string what);
     realtime setup_at;
     realtime second_at;
@@ -2158,8 +2170,8 @@ module ece_tb;
       "workload":   begin limit_cycles = 60000;  test_workload();   end
       "bist":       begin limit_cycles = 60000;  test_bist();       end
       "bist_fault": begin limit_cycles = 40000;  test_bist_fault(); end
-      "core_reset": begin limit_cycles = 120000; test_core_reset(); end
-      "csr_reset":  begin limit_cycles = 45000;  test_csr_reset();  end
+      "core_reset": begin limit_cycles = 160000; test_core_reset(); end
+      "csr_reset":  begin limit_cycles = 110000; test_csr_reset();  end
       "apb_reset":  begin limit_cycles = 80000;  test_apb_reset();  end
       "evict":      begin limit_cycles = 120000; test_evict();      end
       "rewrite":    begin limit_cycles = 160000; test_rewrite();    end
