@@ -12,7 +12,7 @@ slice's worst routed path ran through its data decode), and the XOR
 partition's input register no longer sits behind a clock gate enabled
 straight from its port (the gate's enable missed the port budget). After
 freeze an RTL change needs a reason from a report, a review or a failing
-test. Seven such changes have been made. Commit 2a6a9af loads the flush
+test. Eight such changes have been made. Commit 2a6a9af loads the flush
 arbiter's capture register every cycle, because its clock gate's enable
 missed its gating check by 207 ps after the top's clock tree
 (``ece_top/cts.rst``), and the top's figures below are from after it. The
@@ -68,7 +68,13 @@ queue, with the merge data kept by the load pins and brought to the XOR
 inputs through registers three cycles behind the decision. A miss's 513
 load beats are now taken in 517 cycles instead of 855, and the measured
 cost of a miss is 324 cycles, since the service windows now fill with
-READs.
+READs. The eighth change follows two failing bench cases
+(``ece_top/apb_core_reset.rst``): a write in flight across a short core
+reset was performed after it, and a core reset changed the register
+file's response under the APB side's capture. The register file now
+declines requests until the APB side has returned a reset flag that it
+raised after the reset, and its response changes only with the
+acknowledge phase. Traffic and the measured figures are unchanged.
 
 Coverage runs in CI from freeze (``signoff run --only coverage``: 795 of
 795 lines and 291 of 292 branches with the request credits, the missed
@@ -135,7 +141,7 @@ requires that its next chunk hit without a load request. The mutant run of
 the top's configuration then catches it. Three survivors remain, and all
 are judged equivalent by reasoning, with no proof run. On the RTL of the
 ninth build the top's draw leaves the same three (its mutants 90, 102 and
-108), and each invariant that the reasoning relies on is now a bound
+108, and 90, 100 and 106 on the RTL of the eighth change), and each invariant that the reasoning relies on is now a bound
 assertion (``tb/ece_tb_asserts.sv``), seen firing on a copy of the RTL
 broken at that invariant and run by ``tb/assert_cases.sh`` in ``make
 signoff``. The sign-off bench may not reach inside the design, so the
