@@ -161,7 +161,7 @@ ece_top     trial placement: eighth      -115.4    -24,342  not read   7,922    
 ece_slice   register change RTL,         +10.5     0        +11.4      0        0     1,826        ``ece_top/ninth_build.rst``
             sign-off run (PASS)
 ece_xor     register change RTL,         +5.7      n/a      -8.9       0        0     3,761        ``ece_top/ninth_build.rst``
-            sign-off run 8 (three misses)
+            sign-off run 8, three misses
 ece_top     ninth build: north margin,   -554.5    -158,453 not read   7,098    n/a   not read     ``ece_top/ninth_build.rst``
             placement (checks failed)
 ece_xor     tree fanout 8, nets split    -2.9      -2.9     +3.8       0        n/a   3,727        ``ece_xor/tree_fanout.rst``
@@ -172,6 +172,9 @@ ece_xor     pins off strap ends,         -24.6     -56.5    +8.7       0        
             global route
 ece_xor     that build routed, ECO       -29.8     n/a      -14.9      n/a      0     about 3,740  ``ece_xor/tree_fanout.rst``
             stopped (DRT-1231)
+ece_top     eleventh build: register     -115.6    -746     -1.4       6,690    n/a   8,245        ``ece_top/eleventh_build.rst``
+            file reset handshake,
+            placement, trial route
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -20,10 +20,13 @@ northeast (runs/ece_top/eighth_build.rst).
 ## Status
 
 The design is **not signed off**. The RTL was frozen at commit 412e632
-(runs/freeze.rst), and seven changes have followed, each for a report. The
-last two register every signal that crossed the L with logic on its wire,
-and move the merge decision beside the sequencer with the merge data kept
-by the load pins (runs/ece_top/ninth_build.rst). On the current RTL the
+(runs/freeze.rst), and eight changes have followed, each for a report or a
+failing test. Two register every signal that crossed the L with logic on
+its wire, and move the merge decision beside the sequencer with the merge
+data kept by the load pins (runs/ece_top/ninth_build.rst). The last makes
+the register file decline APB requests until the APB side has seen a core
+reset, so that no write in flight across a short reset is performed after
+it (runs/ece_top/apb_core_reset.rst). On the current RTL the
 slice's whole sign-off run gives SIGNOFF PASS with its outline goal,
 recorded in `runs/signoff.csv`, and the XOR partition's run 8 is open on its
 three known misses: hold at its input registers (-8.9 ps at FF), slew on one
@@ -39,11 +42,15 @@ structure and every function check, and is open on setup (-384.7 ps at
 SS), output setup, hold, port skew, clock slew, slew, routing (6,570 router
 markers), LVS (238 shorts), DRC and levels. Its global route overflowed by
 10,671, most of it load data climbing the west strip beside `u_slice1`,
-and the router put 384 top segments on M6 inside `u_slice1`. The ninth and
-tenth builds move the load pins to the notch's vertical edge and the load
-port to the margin north of the northwest row, and are judged at placement
-and global route before any detailed route (runs/ece_top/ninth_build.rst).
-The top's ECO round is left out until it routes clean.
+and the router put 384 top segments on M6 inside `u_slice1`. The later
+builds move the load pins to the notch's vertical edge and the load port to
+the margin north of the northwest row, and are judged at placement and
+global route before any detailed route (runs/ece_top/ninth_build.rst). The
+eleventh build, on the current RTL, is placed at -115.6 ps setup at SS
+with a total of -0.75 ns, and a global route of its placement overflows by
+6,690, against 7,098 for the ninth (runs/ece_top/eleventh_build.rst). No
+routed top, sign-off run or flat timing carries the current RTL, and the
+top's ECO round is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
