@@ -177,12 +177,13 @@ in the design specification, section 12, from that run.
 
 ``clk`` is taken from the controller's half-rate clock, so that the load and
 flush ports are synchronous to it. ``pclk`` is a 100 MHz APB clock with no
-relation to ``clk``. ``pclk`` may stop while no APB access is in progress,
-because the core domain does not depend on it. Both resets are asynchronous at the pins and are
-synchronized inside the engine, and either can be asserted alone. Every flop
-resets synchronously, so a reset pin must be held low for at least four
-cycles of its own clock, with that clock running. In normal operation
-``test_mode`` and ``scan_en`` are tied low.
+relation to ``clk``. ``pclk`` may stop while no APB access is in progress.
+The core domain runs without it, and only the exchange that follows a core
+reset waits for it (interface specification, section 3.1). Both resets are
+asynchronous at the pins and are synchronized inside the engine, and either
+can be asserted alone. Every flop resets synchronously, so a reset pin must
+be held low for at least four cycles of its own clock, with that clock
+running. In normal operation ``test_mode`` and ``scan_en`` are tied low.
 
 8 Hand-off views
 ================

@@ -794,9 +794,9 @@ accepted from the first cycle after ENABLE takes effect. ``ld_ready`` is 0
 in the first cycle and rises one edge later, at the fourth ``clk`` edge
 after ``rst_n`` rises, so a load beat offered in the first cycle is
 accepted in the second and discarded. ``fl_valid``, ``cpl_valid`` and
-``ld_req_valid`` are 0. An APB access that begins within four ``pclk``
-cycles after the core reset asserted, or within two after it ends,
-completes either with ``apb_slverr`` or normally (section 3.1). Once one
+``ld_req_valid`` are 0. An APB access that begins before the exchange of
+section 3.1 has ended, or within two ``pclk`` cycles after the reset ends,
+completes either with ``apb_slverr`` or normally. Once one
 access has completed normally, every later one does until the next core
 reset. While ``pclk`` is stopped the exchange of section 3.1 waits, so the
 first access after ``pclk`` restarts may complete with ``apb_slverr``.
