@@ -113,7 +113,20 @@ The tree stage started after placement, with the four strip roots' nets
 given to the builder. It had not ended when this record was written, so no
 figure of it is given.
 
-5 Not run
+5 Partition run
+---------------
+
+The slice's whole sign-off run was made again on the current RTL and
+testbench, with the bench's new reset cases, and recorded:
+
+.. code-block:: text
+
+   SIGNOFF PASS ece_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are those of the previous run (18,522 bench cycles, miss cost
+324 cycles, 28.587 mW). The XOR partition's run was not made again.
+
+6 Not run
 ---------
 
 The build did not reach global route after the tree or detailed route.
