@@ -58,6 +58,9 @@ utl::info FLW 912 "Slew violations after repair: [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# The tree as built, before any repair, is kept for analysis.
+write_db $::env(RESULTS_DIR)/4_1_tree.odb
+
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
