@@ -422,6 +422,120 @@ proc top_strip_feed {} {
   }
 }
 
+# The tree builder clones a strip root whose sinks form a distant cluster,
+# and connects the clone to the root's input with its own repeaters. The
+# clone's registers then hang on the clock pin with no feed and no tree:
+# 89 load port registers in the north strip were clocked 390 ps early in
+# the eleventh build (runs/ece_top/twelfth_build.rst). Each clone goes back
+# behind its root, and its repeaters are removed.
+proc top_strip_clones {} {
+  set block  [ord::get_db_block]
+  set source [[$block findBTerm clk] getNet]
+  set clones {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clone_\d+_clkstrip_(\w+)$} [$inst getName] all strip]} {
+      lappend clones [list $inst $strip]
+    }
+  }
+  foreach entry $clones {
+    lassign $entry clone strip
+    set root [$block findInst clkstrip_$strip]
+    if {$root eq "NULL"} {
+      utl::error FLW 977 "[$clone getName] has no strip root."
+    }
+    set net     [[$clone findITerm A] getNet]
+    set removed 0
+    while {$net ne $source} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+        utl::error FLW 976 "[$clone getName] is fed by [$net getName], which is not a repeater line from the clock pin."
+      }
+      set repeater [$driver getInst]
+      set next     [[$repeater findITerm A] getNet]
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $net
+      set net $next
+      incr removed
+    }
+    [$clone findITerm A] disconnect
+    [$clone findITerm A] connect [[$root findITerm Y] getNet]
+    utl::info FLW 975 "[$clone getName] moved behind clkstrip_$strip, $removed repeaters removed."
+  }
+  return [lmap entry $clones {lindex $entry 0}]
+}
+
+# Mean clock arrival of the registers whose clock pins are given (ps)
+proc top_mean_arrival {iterms corner} {
+  set sum   0.0
+  set count 0
+  foreach iterm $iterms {
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [top_pin_name $iterm]] vertices] 0] rise]
+    if {[dict exists $times clk $corner]} {
+      set sum [expr {$sum + [dict get $times clk $corner] * 1e12}]
+      incr count
+    }
+  }
+  return [expr {$count > 0 ? $sum / $count : 0.0}]
+}
+
+# Register clock pins below a net, through clock buffers
+proc top_sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential]} {
+      lappend sinks $iterm
+    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend sinks {*}[top_sinks_below [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $sinks
+}
+
+# Delay cells ahead of each root clone, until its registers' mean arrival
+# at SS is within top_delay_ps of the rest of its strip's.
+proc top_clone_balance {clones} {
+  set corner [lindex $::env(CORNERS) 0]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set added 0
+    foreach clone $clones {
+      set own    [top_sinks_below [[$clone findITerm Y] getNet]]
+      regexp {clkstrip_(\w+)$} [$clone getName] all strip
+      set root   [[ord::get_db_block] findInst clkstrip_$strip]
+      set others {}
+      foreach iterm [top_sinks_below [[$root findITerm Y] getNet]] {
+        if {[lsearch -exact $own $iterm] < 0} {
+          lappend others $iterm
+        }
+      }
+      set early [top_mean_arrival $own $corner]
+      set late  [top_mean_arrival $others $corner]
+      set count [expr {int(($late - $early) / $::top_delay_ps)}]
+      utl::info FLW 974 [format "%s, round %d: mean %.1f ps, rest of strip %.1f ps, %d delay cells." \
+        [$clone getName] $round $early $late $count]
+      if {$count > 0} {
+        set net  [[$clone findITerm A] getNet]
+        set keep {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getInst] ne $clone} {
+            lappend keep [[$iterm getInst] getName]
+          }
+        }
+        top_delay_ahead $net $keep $count clkpad_[$clone getName]_$round
+        incr added $count
+      }
+    }
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+}
+
 # Mean register arrival of each strip at one corner (ps)
 proc top_strip_means {corner} {
   set block [ord::get_db_block]

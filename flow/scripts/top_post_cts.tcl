@@ -11,8 +11,11 @@
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
 source $::env(TOP_FLOW_DIR)/clock.tcl
+set root_clones [top_strip_clones]
 top_strip_feed
 detailed_placement
+read_sdc $::env(BLOCK_SDC)
+top_clone_balance $root_clones
 read_sdc $::env(BLOCK_SDC)
 top_strip_balance
 read_sdc $::env(BLOCK_SDC)
