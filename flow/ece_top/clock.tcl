@@ -427,7 +427,8 @@ proc top_strip_feed {} {
 # clone's registers then hang on the clock pin with no feed and no tree:
 # 89 load port registers in the north strip were clocked 390 ps early in
 # the eleventh build (runs/ece_top/twelfth_build.rst). Each clone goes back
-# behind its root, and its repeaters are removed.
+# behind its root once the roots have their feeds, and its repeaters are
+# removed.
 proc top_strip_clones {} {
   set block  [ord::get_db_block]
   set source [[$block findBTerm clk] getNet]
@@ -445,20 +446,16 @@ proc top_strip_clones {} {
     }
     set net     [[$clone findITerm A] getNet]
     set removed 0
-    while {$net ne $source} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
-        utl::error FLW 976 "[$clone getName] is fed by [$net getName], which is not a repeater line from the clock pin."
-      }
-      set repeater [$driver getInst]
+    [$clone findITerm A] disconnect
+    [$clone findITerm A] connect [[$root findITerm Y] getNet]
+    while {$net ne $source && [llength [$net getITerms]] == 1} {
+      set repeater [[$net getFirstOutput] getInst]
       set next     [[$repeater findITerm A] getNet]
       odb::dbInst_destroy $repeater
       odb::dbNet_destroy $net
       set net $next
       incr removed
     }
-    [$clone findITerm A] disconnect
-    [$clone findITerm A] connect [[$root findITerm Y] getNet]
     utl::info FLW 975 "[$clone getName] moved behind clkstrip_$strip, $removed repeaters removed."
   }
   return [lmap entry $clones {lindex $entry 0}]

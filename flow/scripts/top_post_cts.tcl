@@ -11,8 +11,8 @@
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
 source $::env(TOP_FLOW_DIR)/clock.tcl
-set root_clones [top_strip_clones]
 top_strip_feed
+set root_clones [top_strip_clones]
 detailed_placement
 read_sdc $::env(BLOCK_SDC)
 top_clone_balance $root_clones
