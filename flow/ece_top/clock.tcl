@@ -463,6 +463,7 @@ proc top_strip_clones {} {
 
 # Mean clock arrival of the registers whose clock pins are given (ps)
 proc top_mean_arrival {iterms corner} {
+  sta::worst_slack_cmd max
   set sum   0.0
   set count 0
   foreach iterm $iterms {

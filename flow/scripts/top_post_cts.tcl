@@ -61,6 +61,16 @@ utl::info FLW 912 "Slew violations after repair: [sta::max_slew_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# From here on the clock pin drives only the repeater lines to the strip
+# roots and the partition pins, so that no register is clocked ahead of
+# its strip's tree.
+foreach iterm [[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+  set name [[$iterm getInst] getName]
+  if {![regexp {^clk(line|feed)_} $name]} {
+    utl::error FLW 973 "The clock pin drives $name, which is not a strip or partition line."
+  }
+}
+
 # The tree as built, before any repair, is kept for analysis.
 write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
