@@ -426,12 +426,14 @@ proc top_strip_feed {} {
 # and connects the clone to the root's input with its own repeaters. The
 # clone's registers then hang on the clock pin with no feed and no tree:
 # 89 load port registers in the north strip were clocked 390 ps early in
-# the eleventh build (runs/ece_top/twelfth_build.rst). Each clone goes back
-# behind its root once the roots have their feeds, and its repeaters are
-# removed.
+# the eleventh build (runs/ece_top/twelfth_build.rst). Once the roots have
+# their feeds, each clone gets a repeater line of its own from its root's
+# output, and the repeaters that the tree builder gave it are removed.
 proc top_strip_clones {} {
   set block  [ord::get_db_block]
   set source [[$block findBTerm clk] getNet]
+  lassign [top_free_grid] step free
+  set every  [expr {max(1, int($::top_feed_step_um / $::top_feed_grid_um))}]
   set clones {}
   foreach inst [$block getInsts] {
     if {[regexp {^clone_\d+_clkstrip_(\w+)$} [$inst getName] all strip]} {
@@ -447,7 +449,22 @@ proc top_strip_clones {} {
     set net     [[$clone findITerm A] getNet]
     set removed 0
     [$clone findITerm A] disconnect
-    [$clone findITerm A] connect [[$root findITerm Y] getNet]
+    lassign [[$root findITerm Y] getAvgXY] found root_x root_y
+    lassign [[$clone findITerm A] getAvgXY] found clone_x clone_y
+    set path  [top_path $free [top_nearest_free $free $step $root_x $root_y] \
+                 [top_nearest_free $free $step $clone_x $clone_y]]
+    set line  [[$root findITerm Y] getNet]
+    set count 0
+    for {set index $every} {$index < [llength $path]} {incr index $every} {
+      lassign [lindex $path $index] x y
+      set buffer [top_clock_buffer clkline_[$clone getName]_$count $::top_feed_cell \
+                    [expr {$x * $step}] [expr {$y * $step}]]
+      [$buffer findITerm A] connect $line
+      set line [top_clock_net clkline_[$clone getName]_net$count]
+      [$buffer findITerm Y] connect $line
+      incr count
+    }
+    [$clone findITerm A] connect $line
     while {$net ne $source && [llength [$net getITerms]] == 1} {
       set repeater [[$net getFirstOutput] getInst]
       set next     [[$repeater findITerm A] getNet]
@@ -456,7 +473,7 @@ proc top_strip_clones {} {
       set net $next
       incr removed
     }
-    utl::info FLW 975 "[$clone getName] moved behind clkstrip_$strip, $removed repeaters removed."
+    utl::info FLW 975 "[$clone getName] moved behind clkstrip_$strip through $count repeaters, $removed repeaters removed."
   }
   return [lmap entry $clones {lindex $entry 0}]
 }
