@@ -427,8 +427,9 @@ proc top_strip_feed {} {
 # clone's registers then hang on the clock pin with no feed and no tree:
 # 89 load port registers in the north strip were clocked 390 ps early in
 # the eleventh build (runs/ece_top/twelfth_build.rst). Once the roots have
-# their feeds, each clone gets a repeater line of its own from its root's
-# output, and the repeaters that the tree builder gave it are removed.
+# their feeds, each clone taps its strip's feed at the repeater nearest to
+# it, and the repeaters that the tree builder gave it are removed. Delay
+# cells then bring it to the rest of its strip.
 proc top_strip_clones {} {
   set block  [ord::get_db_block]
   set source [[$block findBTerm clk] getNet]
@@ -449,11 +450,26 @@ proc top_strip_clones {} {
     set net     [[$clone findITerm A] getNet]
     set removed 0
     [$clone findITerm A] disconnect
-    lassign [[$root findITerm Y] getAvgXY] found root_x root_y
     lassign [[$clone findITerm A] getAvgXY] found clone_x clone_y
-    set path  [top_path $free [top_nearest_free $free $step $root_x $root_y] \
+    set tap  ""
+    set near ""
+    foreach inst [$block getInsts] {
+      if {[string match clkline_${strip}_* [$inst getName]]} {
+        lassign [[$inst findITerm Y] getAvgXY] found x y
+        set distance [expr {abs($x - $clone_x) + abs($y - $clone_y)}]
+        if {$near eq "" || $distance < $near} {
+          set near $distance
+          set tap  $inst
+        }
+      }
+    }
+    if {$tap eq ""} {
+      utl::error FLW 972 "The $strip strip has no feed to tap for [$clone getName]."
+    }
+    lassign [[$tap findITerm Y] getAvgXY] found tap_x tap_y
+    set path  [top_path $free [top_nearest_free $free $step $tap_x $tap_y] \
                  [top_nearest_free $free $step $clone_x $clone_y]]
-    set line  [[$root findITerm Y] getNet]
+    set line  [[$tap findITerm Y] getNet]
     set count 0
     for {set index $every} {$index < [llength $path]} {incr index $every} {
       lassign [lindex $path $index] x y
@@ -473,7 +489,7 @@ proc top_strip_clones {} {
       set net $next
       incr removed
     }
-    utl::info FLW 975 "[$clone getName] moved behind clkstrip_$strip through $count repeaters, $removed repeaters removed."
+    utl::info FLW 975 "[$clone getName] moved behind [$tap getName] through $count repeaters, $removed repeaters removed."
   }
   return [lmap entry $clones {lindex $entry 0}]
 }
