@@ -509,18 +509,25 @@ proc top_mean_arrival {iterms corner} {
   return [expr {$count > 0 ? $sum / $count : 0.0}]
 }
 
-# Register clock pins below a net, through clock buffers
+# Register clock pins below a net, through clock buffers and gates
 proc top_sinks_below {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential]} {
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match ICG* [$master getName]]} {
+      set output [$inst findITerm GCLK]
+    } elseif {[$master isSequential]} {
       lappend sinks $iterm
-    } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
-      lappend sinks {*}[top_sinks_below [[$inst findITerm Y] getNet]]
+      continue
+    } else {
+      set output [$inst findITerm Y]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[top_sinks_below [$output getNet]]
     }
   }
   return $sinks
