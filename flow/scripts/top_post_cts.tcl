@@ -64,7 +64,7 @@ set_case_analysis 0 [get_ports test_mode]
 # From here on the clock pin drives only the repeater lines to the strip
 # roots and the partition pins, so that no register is clocked ahead of
 # its strip's tree.
-foreach iterm [[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
   set name [[$iterm getInst] getName]
   if {![regexp {^clk(line|feed)_} $name]} {
     utl::error FLW 973 "The clock pin drives $name, which is not a strip or partition line."
