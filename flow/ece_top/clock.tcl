@@ -428,8 +428,8 @@ proc top_strip_feed {} {
 # 89 load port registers in the north strip were clocked 390 ps early in
 # the eleventh build (runs/ece_top/twelfth_build.rst). Once the roots have
 # their feeds, each clone taps its strip's feed at the repeater nearest to
-# it, and the repeaters that the tree builder gave it are removed. Delay
-# cells then bring it to the rest of its strip.
+# it, and the repeaters that the tree builder gave it, which then drive
+# nothing, are removed. Delay cells bring it to the rest of its strip.
 proc top_strip_clones {} {
   set block  [ord::get_db_block]
   set source [[$block findBTerm clk] getNet]
@@ -447,8 +447,6 @@ proc top_strip_clones {} {
     if {$root eq "NULL"} {
       utl::error FLW 977 "[$clone getName] has no strip root."
     }
-    set net     [[$clone findITerm A] getNet]
-    set removed 0
     [$clone findITerm A] disconnect
     lassign [[$clone findITerm A] getAvgXY] found clone_x clone_y
     set tap  ""
@@ -481,17 +479,35 @@ proc top_strip_clones {} {
       incr count
     }
     [$clone findITerm A] connect $line
-    while {$net ne $source && [llength [$net getITerms]] == 1} {
-      set repeater [[$net getFirstOutput] getInst]
-      set next     [[$repeater findITerm A] getNet]
-      odb::dbInst_destroy $repeater
-      odb::dbNet_destroy $net
-      set net $next
+    utl::info FLW 975 "[$clone getName] moved behind [$tap getName] through $count repeaters."
+  }
+  utl::info FLW 971 "[top_remove_idle $source] idle repeaters removed from the clock pin's net."
+  return [lmap entry $clones {lindex $entry 0}]
+}
+
+# Removes the buffers below a clock net whose outputs drive nothing, from
+# the leaves up, and returns their count. The tree builder's dummy loads
+# have no output net and stay.
+proc top_remove_idle {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [$inst findITerm Y] ne "NULL" &&
+        [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend buffers $inst
+    }
+  }
+  set removed 0
+  foreach inst $buffers {
+    set output [[$inst findITerm Y] getNet]
+    incr removed [top_remove_idle $output]
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
       incr removed
     }
-    utl::info FLW 975 "[$clone getName] moved behind [$tap getName] through $count repeaters, $removed repeaters removed."
   }
-  return [lmap entry $clones {lindex $entry 0}]
+  return $removed
 }
 
 # Mean clock arrival of the registers whose clock pins are given (ps)
