@@ -175,6 +175,15 @@ ece_xor     that build routed, ECO       -29.8     n/a      -14.9      n/a      
 ece_top     eleventh build: register     -115.6    -746     -1.4       6,690    n/a   8,245        ``ece_top/eleventh_build.rst``
             file reset handshake,
             placement, trial route
+ece_top     tree stage stopped: root     -396.6    -93,516  not read   n/a      n/a   not read     ``ece_top/twelfth_build.rst``
+            clone on the clock pin
+            (before setup repair)
+ece_top     twelfth build: root clone    -249.5    -83,800  -24.9      n/a      n/a   10,118       ``ece_top/twelfth_build.rst``
+            mended, tree
+ece_top     that tree, global route      -452.1    -198,660 -90.3      66,967   n/a   10,261       ``ece_top/twelfth_build.rst``
+            (detailed route stopped)
+ece_xor     current RTL, sign-off run    +5.7      n/a      -8.9       0        0     3,761        ``ece_top/twelfth_build.rst``
+            9, three misses
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

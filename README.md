@@ -28,7 +28,7 @@ the register file decline APB requests until the APB side has seen a core
 reset, so that no write in flight across a short reset is performed after
 it (runs/ece_top/apb_core_reset.rst). On the current RTL the
 slice's whole sign-off run gives SIGNOFF PASS with its outline goal,
-recorded in `runs/signoff.csv`, and the XOR partition's run 8 is open on its
+recorded in `runs/signoff.csv`, and the XOR partition's run 9 is open on its
 three known misses: hold at its input registers (-8.9 ps at FF), slew on one
 net of 91 loads and one output register 1.4 ps past the port skew limit.
 Two XOR builds that answer them stopped in the ECO round on a router error
@@ -45,12 +45,16 @@ markers), LVS (238 shorts), DRC and levels. Its global route overflowed by
 and the router put 384 top segments on M6 inside `u_slice1`. The later
 builds move the load pins to the notch's vertical edge and the load port to
 the margin north of the northwest row, and are judged at placement and
-global route before any detailed route (runs/ece_top/ninth_build.rst). The
-eleventh build, on the current RTL, is placed at -115.6 ps setup at SS
-with a total of -0.75 ns, and a global route of its placement overflows by
-6,690, against 7,098 for the ninth (runs/ece_top/eleventh_build.rst). No
-routed top, sign-off run or flat timing carries the current RTL, and the
-top's ECO round is left out until it routes clean.
+global route before any detailed route (runs/ece_top/ninth_build.rst). On the
+current RTL the top is placed at -115.6 ps setup at SS
+(runs/ece_top/eleventh_build.rst). Its tree stage, mended so that a root
+that the tree builder clones keeps its strip's clock, ends at -249.5 ps
+with 9,160 hold buffers, and the global route after it overflows by 66,967
+at -452.1 ps, with the congestion where the hold buffers crowd, at the
+load pins and in the south strip (runs/ece_top/twelfth_build.rst). The
+detailed route was stopped there. No routed top, sign-off run or flat
+timing carries the current RTL, and the top's ECO round is left out until
+it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -59,7 +63,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -384.7 ps setup at SS and -51.0 ps hold at FF, routed with 6,570 router markers (eighth build); flat -421.4 ps setup, -60.3 ps hold (eighth build) | sign-off runs on the current RTL; top sign-off run 5 and flat timing (runs/ece_top/eighth_build.rst) |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -384.7 ps setup at SS and -51.0 ps hold at FF, routed with 6,570 router markers (eighth build); flat -421.4 ps setup, -60.3 ps hold (eighth build); current RTL -452.1 ps setup at global route, not routed (twelfth build) | sign-off runs on the current RTL; top sign-off run 5 and flat timing (runs/ece_top/eighth_build.rst); runs/ece_top/twelfth_build.rst |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
