@@ -219,6 +219,25 @@ other                           2,642
 total                           9,160
 =============================== ==============
 
+By what drives the first buffer of each chain, the flush arbiter's own
+registers (its FIFO entries, skid and read registers) account for 3,278
+of them, the ingress for 1,326, the input ports and their buffers
+(``ld_data``, ``ing_old``, ``ing_new``) for 1,655, the load port for 672,
+the sequencer for 379 and the slices' outputs for 537. One such path
+before the repair, read on the kept database at FF, is a slice's read
+data into a flush arbiter register on a late south leaf:
+
+.. code-block:: text
+
+    270.4 ^ u_slice1/clk (ece_slice)
+    495.4 v u_slice1/rd_data[22] (ece_slice)
+    520.1 ^ clkbuf_leaf_48_clkstrip_south_net/Y (BUFx24_ASAP7_75t_L)
+    521.1 ^ u_flush_arbiter.read_data[278]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    -42.0   slack (VIOLATED)
+
+The partition pins are padded to the mean register arrival, and this leaf
+comes about 45 ps after the mean at FF.
+
 The worst setup path at global route is an input, ``ld_req_ready``, into
 the load port through a hold delay cell that the tree stage put on it:
 
@@ -241,8 +260,9 @@ FF 65 ps worse, against 13 ps and 26 ps in the eighth build.
 With 66,967 overflow and -452 ps at global route, the detailed route was
 stopped a minute after it began, by the project's rule, and the ECO,
 final and sign-off stages were not reached. The next build must bring the
-hold buffers down before routing: the port registers' hold against the
-padded strips, and the load pins' and south strip's share of them.
+hold buffers down before routing: the spread of the south strip's leaves
+about the mean, which the flush arbiter's registers and the slices'
+outputs meet, and the input ports' hold against the padded strips.
 
 5 XOR partition run 9
 ---------------------
