@@ -184,11 +184,12 @@ nor the partitions are clocked early by the latency below them.
    counted for the gate copies. Each root is fed from the ``clk`` pin by a
    line of repeaters along the rows, and the early roots are padded with
    delay cells until every region's mean register arrival at SS is within
-   25 ps of the latest. Where the tree builder moves a distant cluster of
-   a region's sinks onto a copy of its root, the copy is fed from the
+   25 ps of the latest. A gated register therefore sees the gate's own
+   delay after the ungated ones, and a gate's enable has the period less
+   that delay. Where the tree builder moves a distant cluster of a
+   region's sinks onto a copy of its root, the copy is fed from the
    region's line at the repeater nearest to it and padded to the rest of
-   its region. A gated register therefore sees the gate's own delay after
-   the ungated ones, and a gate's enable has the period less that delay.
+   its region.
 3. Each partition's ``clk`` pin is fed by a line of repeaters of its own,
    routed from the ``clk`` pin along the strips and channels, and padded with
    delay cells so that the pin's arrival at SS is the top's mean register
