@@ -181,12 +181,17 @@ nor the partitions are clocked early by the latency below them.
    south strip, the west strip, the notch strip and the margin north of
    the northwest row. Each region gets a root buffer at its sinks'
    centroid and a tree of its own below it, with no insertion delay
-   counted for the gate copies. Each root is fed from the ``clk`` pin by a
+   counted for the gate copies. Within each region, every group of
+   registers that one cell clocks (a gate copy, or a tree buffer's own
+   registers) is brought within 8 ps of the region's median group at SS:
+   an early group gets delay cells ahead of it, and a late one moves to an
+   earlier tree net within 40 um, through delay cells where that net is
+   earlier still. Each root is fed from the ``clk`` pin by a
    line of repeaters along the rows, and the early roots are padded with
    delay cells until every region's mean register arrival at SS is within
-   25 ps of the latest. A gated register therefore sees the gate's own
-   delay after the ungated ones, and a gate's enable has the period less
-   that delay. Where the tree builder moves a distant cluster of a
+   25 ps of the latest. A gate copy is therefore clocked about its own
+   delay ahead of its registers, and its enable has the period less that
+   delay. Where the tree builder moves a distant cluster of a
    region's sinks onto a copy of its root, the copy is fed from the
    region's line at the repeater nearest to it and padded to the rest of
    its region.

@@ -590,6 +590,253 @@ proc top_clone_balance {clones} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Leaf groups
+# ----------------------------------------------------------------------------
+# The strip trees leave their leaves' arrivals spread: in the twelfth build
+# the registers of the south strip came between 725 and 774 ps at SS (tenth
+# to ninetieth percentile) and those of the west strip between 725 and
+# 791 ps, and a gate copy with 19 registers came 23 ps after one with 13 on
+# the next leaf. Neighbouring registers on different leaves then missed
+# hold by up to 110 ps at FF before repair, scan paths from one register to
+# the next among them, and the repair put in 9,160 buffers (the top's
+# twelfth build record, "Global route"). Each group of registers that one cell
+# clocks, a gate copy or a tree buffer's own registers, is therefore
+# brought to its strip's median: an early group gets delay cells ahead of
+# it, and a late one moves to a tree net that is early enough, within
+# top_leaf_radius_um, through delay cells where the nearest such net is
+# earlier still. Both are measured again in the next round. On the twelfth
+# build's tree, four rounds took the south strip's registers from 711 to
+# 834 ps at SS to 754 to 816 ps.
+set ::top_leaf_cell      BUFx4f_ASAP7_75t_L
+set ::top_leaf_delay_ps  11
+set ::top_leaf_window_ps 8
+set ::top_leaf_radius_um 40
+
+proc top_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The strip of a tree buffer: the one named by the first strip line, pad,
+# root or root clone above it, or "" where the tree has none
+proc top_tree_strip {inst} {
+  for {set depth 0} {$depth < 100 && $inst ne ""} {incr depth} {
+    set name [$inst getName]
+    if {[regexp {^(clkstrip|clkline|clkpad|clone)_} $name] &&
+        [regexp {(south|west|notch|north)} $name strip]} {
+      return $strip
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set inst [top_driver [$input getNet]]
+  }
+  return ""
+}
+
+# {key {strip sinks pins}}: for each gate copy, its clock pin and its
+# registers' clock pins; for each tree buffer, the clock pins of the
+# registers that it drives directly, as both
+proc top_leaf_groups {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [top_driver [$clock getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set cell [[$driver getMaster] getName]
+    if {[string match ICG* $cell]} {
+      set sink [$driver findITerm CLK]
+      if {[$sink getNet] eq "NULL"} {
+        continue
+      }
+      set leaf [top_driver [$sink getNet]]
+    } elseif {[string match BUF* $cell]} {
+      set sink $clock
+      set leaf $driver
+    } else {
+      continue
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set key [$driver getName]
+    if {![dict exists $groups $key]} {
+      set strip [top_tree_strip $leaf]
+      if {$strip eq ""} {
+        continue
+      }
+      dict set groups $key [list $strip {} {}]
+    }
+    lassign [dict get $groups $key] strip sinks pins
+    if {$sink eq $clock || [llength $sinks] == 0} {
+      lappend sinks $sink
+    }
+    lappend pins [top_pin_name $clock]
+    dict set groups $key [list $strip $sinks $pins]
+  }
+  return $groups
+}
+
+# Weighted median of {mean count} pairs
+proc top_leaf_median {entries} {
+  set entries [lsort -real -index 0 $entries]
+  set total 0
+  foreach entry $entries {
+    incr total [lindex $entry 1]
+  }
+  set seen 0
+  foreach entry $entries {
+    incr seen [lindex $entry 1]
+    if {2 * $seen >= $total} {
+      return [lindex $entry 0]
+    }
+  }
+  return 0.0
+}
+
+proc top_leaf_balance {rounds} {
+  set corner [lindex $::env(CORNERS) 0]
+  set block  [ord::get_db_block]
+  set radius [expr {$::top_leaf_radius_um * [$block getDbUnitsPerMicron]}]
+  set source [[$block findBTerm clk] getNet]
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set groups [top_leaf_groups]
+    set means  [dict create]
+    set lists  [dict create]
+    dict for {key group} $groups {
+      lassign $group strip sinks pins
+      set sum 0.0
+      foreach pin $pins {
+        set sum [expr {$sum + [top_arrival $pin $corner]}]
+      }
+      set mean [expr {$sum / [llength $pins]}]
+      dict set means $key $mean
+      dict lappend lists $strip [list $mean [llength $pins]]
+    }
+    set targets [dict create]
+    dict for {strip entries} $lists {
+      dict set targets $strip [top_leaf_median $entries]
+    }
+    set taps [top_tree_taps $corner]
+    set up   0
+    set down 0
+    set cells 0
+    dict for {key group} $groups {
+      lassign $group strip sinks pins
+      set offset [expr {[dict get $means $key] - [dict get $targets $strip]}]
+      set first  [lindex $sinks 0]
+      set net    [$first getNet]
+      if {$offset < -$::top_leaf_window_ps} {
+        set count [expr {int(-$offset / $::top_leaf_delay_ps)}]
+        if {$count == 0} {
+          continue
+        }
+        top_delay_sinks $sinks $net $count $::top_leaf_cell clkleaf ::top_leaf_delays
+        incr down
+        incr cells $count
+      } elseif {$offset > $::top_leaf_window_ps && ![string match clkleaf_* [[top_driver $net] getName]]} {
+        set wanted [expr {[top_arrival [top_pin_name $first] $corner] - $offset}]
+        set moved  [top_tap_earlier $sinks $taps $wanted $radius $::top_leaf_window_ps \
+                      $::top_leaf_cell $::top_leaf_delay_ps clkleaf ::top_leaf_delays]
+        if {$moved ne ""} {
+          incr up
+          incr cells [lindex $moved 1]
+        }
+      }
+    }
+    set removed [top_remove_idle $source]
+    utl::info FLW 976 [format "Leaf groups, round %d: %d groups, %d delayed, %d moved to earlier taps, %d delay cells, %d idle buffers removed." \
+      $round [dict size $groups] $down $up $cells $removed]
+    dict for {strip target} $targets {
+      utl::info FLW 978 [format "  strip %s: median group %.1f ps." $strip $target]
+    }
+    if {$up + $down == 0} {
+      break
+    }
+  }
+}
+set ::top_leaf_delays 0
+
+# A chain of count cells from net to the given sinks, placed at the first
+# sink. The cells and their nets are named prefix_N and prefix_netN, with N
+# from the counter named by counter.
+proc top_delay_sinks {sinks net count cell prefix counter} {
+  upvar #0 $counter number
+  lassign [[lindex $sinks 0] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    incr number
+    set buffer [top_clock_buffer ${prefix}_$number $cell $x $y]
+    set next   [top_clock_net ${prefix}_net$number]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    set net $next
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+# Moves late sinks to the nearest tree net within radius whose arrival is
+# wanted, less at most twice the window. Where no net near enough is that
+# late, the sinks take the latest earlier one within radius, at most
+# 100 ps before wanted, through delay cells. Returns {net cells}, or "" when
+# neither is found.
+proc top_tap_earlier {sinks taps wanted radius window cell delay prefix counter} {
+  set first [lindex $sinks 0]
+  set own   [$first getNet]
+  lassign [$first getAvgXY] found x y
+  set best     ""
+  set distance ""
+  set early    ""
+  set latest   ""
+  foreach tap $taps {
+    lassign $tap arrival tap_x tap_y tap_net
+    set d [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$tap_net eq $own || $d > $radius || $arrival > $wanted} {
+      continue
+    }
+    if {$arrival >= $wanted - 2 * $window} {
+      if {$distance eq "" || $d < $distance} {
+        set distance $d
+        set best     $tap_net
+      }
+    } elseif {$arrival >= $wanted - 100 && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+      set early  $tap_net
+    }
+  }
+  if {$best ne ""} {
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $best
+    }
+    return [list $best 0]
+  }
+  if {$early ne ""} {
+    set count [expr {max(1, int(round(($wanted - $latest) / double($delay))))}]
+    top_delay_sinks $sinks $early $count $cell $prefix $counter
+    return [list $early $count]
+  }
+  return ""
+}
+
 # Mean register arrival of each strip at one corner (ps)
 proc top_strip_means {corner} {
   set block [ord::get_db_block]
@@ -988,7 +1235,10 @@ proc top_tree_taps {corner} {
 }
 
 # A late sink moves to the nearest tree buffer that is early enough, within
-# top_port_radius_um, and an early one gets delay cells ahead of it. Both
+# top_port_radius_um, or through delay cells to an earlier one (in the
+# twelfth build, ports' registers stayed up to 81.6 ps late at SS where no
+# tree buffer near them was early enough), and an early one gets delay
+# cells ahead of it. Both
 # are measured again in the next round. The count of cells is rounded down,
 # since their delay grows with the wire.
 proc top_port_skew {rounds} {
@@ -1027,25 +1277,11 @@ proc top_port_skew {rounds} {
       set net    [$sink getNet]
       if {$offset > $target + $::top_port_window_ps} {
         set wanted [expr {[top_arrival $key $corner] - ($offset - $target)}]
-        lassign [$sink getAvgXY] found x y
-        set best     ""
-        set distance ""
-        foreach tap $taps {
-          lassign $tap arrival tap_x tap_y tap_net
-          set d [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-          if {$tap_net eq $net || $d > $radius || $arrival > $wanted || $arrival < $wanted - 2 * $::top_port_window_ps} {
-            continue
-          }
-          if {$distance eq "" || $d < $distance} {
-            set distance $d
-            set best     $tap_net
-          }
-        }
-        if {$best eq ""} {
+        set moved  [top_tap_earlier [list $sink] $taps $wanted $radius $::top_port_window_ps \
+                      $::top_port_delay_cell $::top_port_delay_ps clkport ::top_port_delays]
+        if {$moved eq ""} {
           continue
         }
-        $sink disconnect
-        $sink connect $best
         incr up
       } elseif {$offset < $target - $::top_port_window_ps} {
         lassign [$sink getAvgXY] found x y

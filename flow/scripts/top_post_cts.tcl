@@ -17,6 +17,9 @@ detailed_placement
 read_sdc $::env(BLOCK_SDC)
 top_clone_balance $root_clones
 read_sdc $::env(BLOCK_SDC)
+top_leaf_balance 4
+detailed_placement
+read_sdc $::env(BLOCK_SDC)
 top_strip_balance
 read_sdc $::env(BLOCK_SDC)
 
