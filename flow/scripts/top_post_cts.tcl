@@ -100,6 +100,13 @@ repair_timing_helper -setup -max_iterations 300
 # stretched the input paths by up to 74 um. The delay cells, which the
 # platform bars with every *xp* cell, give 34 ps a cell at FF against
 # 13 ps, so they are freed for this repair.
+# A shift path from one register to its neighbour on the same leaf has 13
+# to 15 ps of hold slack at FF, its clock-to-output time less the hold time
+# and the 10 ps of uncertainty. At the project's margin of 15 ps each one
+# took a buffer: 3,409 of the twelfth build's endpoints before repair lay
+# between 10 and 15 ps at FF, 2,682 of them shift paths. The top's repair
+# here therefore keeps a margin of 10 ps.
+set ::env(HOLD_SLACK_MARGIN) 10
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 unset_case_analysis [get_ports scan_en]
