@@ -184,6 +184,11 @@ ece_top     that tree, global route      -452.1    -198,660 -90.3      66,967   
             (detailed route stopped)
 ece_xor     current RTL, sign-off run    +5.7      n/a      -8.9       0        0     3,761        ``ece_top/twelfth_build.rst``
             9, three misses
+ece_top     thirteenth build: leaf       -276.3    -101,698 -26.2      n/a      n/a   9,906        ``ece_top/thirteenth_build.rst``
+            groups balanced, tree
+ece_top     that tree, global route      -392.0    -180,489 -80.1      48,807   n/a   not read     ``ece_top/thirteenth_build.rst``
+            (detailed route not
+            started)
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -48,11 +48,14 @@ the margin north of the northwest row, and are judged at placement and
 global route before any detailed route (runs/ece_top/ninth_build.rst). On the
 current RTL the top is placed at -115.6 ps setup at SS
 (runs/ece_top/eleventh_build.rst). Its tree stage, mended so that a root
-that the tree builder clones keeps its strip's clock, ends at -249.5 ps
-with 9,160 hold buffers, and the global route after it overflows by 66,967
-at -452.1 ps, with the congestion where the hold buffers crowd, at the
-load pins and in the south strip (runs/ece_top/twelfth_build.rst). The
-detailed route was stopped there. No routed top, sign-off run or flat
+that the tree builder clones keeps its strip's clock, ended at -249.5 ps
+with 9,160 hold buffers, and the global route after it overflowed by
+66,967 (runs/ece_top/twelfth_build.rst). With each group of registers
+brought to its strip's median arrival and hold repaired to a 10 ps margin,
+the thirteenth build's tree stage ends at -276.3 ps with 5,813 hold
+buffers, and its global route overflows by 48,807 at -392.0 ps, at the
+load pins and in the south strip, 21,077 of it made by the hold buffers
+(runs/ece_top/thirteenth_build.rst). No detailed route was started. No routed top, sign-off run or flat
 timing carries the current RTL, and the top's ECO round is left out until
 it routes clean.
 
@@ -63,7 +66,7 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -384.7 ps setup at SS and -51.0 ps hold at FF, routed with 6,570 router markers (eighth build); flat -421.4 ps setup, -60.3 ps hold (eighth build); current RTL -452.1 ps setup at global route, not routed (twelfth build) | sign-off runs on the current RTL; top sign-off run 5 and flat timing (runs/ece_top/eighth_build.rst); runs/ece_top/twelfth_build.rst |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -384.7 ps setup at SS and -51.0 ps hold at FF, routed with 6,570 router markers (eighth build); flat -421.4 ps setup, -60.3 ps hold (eighth build); current RTL -392.0 ps setup at global route, not routed (thirteenth build) | sign-off runs on the current RTL; top sign-off run 5 and flat timing (runs/ece_top/eighth_build.rst); runs/ece_top/thirteenth_build.rst |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
