@@ -38,7 +38,7 @@ read_sdc $::env(BLOCK_SDC)
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-top_port_skew 5
+top_port_skew 8
 detailed_placement
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement
