@@ -189,7 +189,7 @@ nor the partitions are clocked early by the latency below them.
    earlier still. Each root is fed from the ``clk`` pin by a
    line of repeaters along the rows, and the early roots are padded with
    delay cells until every region's mean register arrival at SS is within
-   11 ps of the latest. A gate copy is therefore clocked about its own
+   25 ps of the latest. A gate copy is therefore clocked about its own
    delay ahead of its registers, and its enable has the period less that
    delay. Where the tree builder moves a distant cluster of a
    region's sinks onto a copy of its root, the copy is fed from the

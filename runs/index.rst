@@ -189,6 +189,11 @@ ece_top     thirteenth build: leaf       -276.3    -101,698 -26.2      n/a      
 ece_top     that tree, global route      -392.0    -180,489 -80.1      48,807   n/a   not read     ``ece_top/thirteenth_build.rst``
             (detailed route not
             started)
+ece_top     fourteenth build (trial,     -304.5    -140,816 +4.0       n/a      n/a   9,928        ``ece_top/thirteenth_build.rst``
+            taken back): input
+            registers placed at FF,
+            tree
+ece_top     that tree, global route      -426.3    -230,584 -79.3      49,260   n/a   not read     ``ece_top/thirteenth_build.rst``
 =========== ============================ ========= ======== ========== ======== ===== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

@@ -877,7 +877,7 @@ proc top_strip_means {corner} {
 }
 
 # Delay cells ahead of each early strip root, until every strip's mean
-# register arrival at SS is within top_leaf_delay_ps of the latest strip's.
+# register arrival at SS is within top_delay_ps of the latest strip's.
 proc top_strip_balance {} {
   set corner [lindex $::env(CORNERS) 0]
   set block  [ord::get_db_block]
@@ -891,21 +891,13 @@ proc top_strip_balance {} {
     set added 0
     foreach strip $::top_strip_names {
       set mean  [dict get $means $strip]
-      set cell  $::top_delay_cell
       set count [expr {int(($late - $mean) / $::top_delay_ps)}]
-      # The last step is made with top_leaf_cell: with top_delay_cell alone
-      # the south strip stayed 12.8 ps early at SS in the thirteenth build,
-      # and 25 ps at FF.
-      if {$count == 0 && $late - $mean > $::top_leaf_delay_ps} {
-        set cell  $::top_leaf_cell
-        set count [expr {int(($late - $mean) / $::top_leaf_delay_ps)}]
-      }
-      utl::info FLW 993 [format "Strip %s, round %d: mean %.1f ps, latest %.1f ps, %d delay cells (%s)." \
-        $strip $round $mean $late $count $cell]
+      utl::info FLW 993 [format "Strip %s, round %d: mean %.1f ps, latest %.1f ps, %d delay cells." \
+        $strip $round $mean $late $count]
       if {$count > 0} {
         set root [$block findInst clkstrip_$strip]
         set net  [[$root findITerm A] getNet]
-        top_delay_ahead $net {} $count clkpad_${strip}_$round $cell
+        top_delay_ahead $net {} $count clkpad_${strip}_$round
         incr added $count
       }
     }
@@ -1036,10 +1028,7 @@ proc top_partition_feed {} {
 }
 
 # Delay buffers ahead of every load of a net but the ones named
-proc top_delay_ahead {net keep count prefix {cell ""}} {
-  if {$cell eq ""} {
-    set cell $::top_delay_cell
-  }
+proc top_delay_ahead {net keep count prefix} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [lsearch -exact $keep [[$iterm getInst] getName]] < 0} {
@@ -1049,7 +1038,7 @@ proc top_delay_ahead {net keep count prefix {cell ""}} {
   set anchor [lindex $loads 0]
   lassign [$anchor getAvgXY] found x y
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [top_clock_buffer ${prefix}_$index $cell $x $y]
+    set buffer [top_clock_buffer ${prefix}_$index $::top_delay_cell $x $y]
     set next   [top_clock_net ${prefix}_net$index]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next
@@ -1104,19 +1093,6 @@ proc top_partition_balance {} {
       set early [expr {$target - [top_arrival $name/clk $corner]}]
       set step  [expr {$early > $::top_delay_ps / 2.0 ? 1 : 0}]
     }
-    # Then by top_leaf_cell, whose step is about top_leaf_delay_ps: with the
-    # coarse cells alone the slices' pins stayed up to 12.3 ps early in the
-    # thirteenth build, and their outputs missed hold at FF into the flush
-    # arbiter's read registers.
-    set fine 0
-    while {$early > $::top_leaf_delay_ps / 2.0 && $fine < 6} {
-      set net [[[$block findInst clkfeed_${name}_0] findITerm Y] getNet]
-      top_delay_ahead $net {} 1 clkdelay_${name}_fine$fine $::top_leaf_cell
-      estimate_parasitics -placement
-      incr fine
-      set early [expr {$target - [top_arrival $name/clk $corner]}]
-    }
-    incr count $fine
     utl::info FLW 968 [format "Partition %s clock %.1f ps, target %.1f ps, %d delay cells." \
       $name [top_arrival $name/clk $corner] $target $count]
   }
@@ -1136,14 +1112,6 @@ proc top_partition_balance {} {
 # long wires slowed the taps they joined.
 set ::top_port_offset_ps  20
 set ::top_port_window_ps  12
-# Registers that capture an input are placed by their arrival at FF, where
-# their hold is decided: placed at SS, the load port's registers, behind the
-# north strip's long line, came 11 ps early at SS but 4.6 ps late at FF in
-# the thirteenth build, and every ld_data input missed hold there before
-# repair. Their SS offset stays well inside the port skew limit.
-set ::top_port_offset_fast_ps 12
-set ::top_port_window_fast_ps 8
-set ::top_port_delay_fast_ps  7
 set ::top_port_delay_cell BUFx4f_ASAP7_75t_L
 set ::top_port_delay_ps   11
 set ::top_port_radius_um  40
@@ -1274,12 +1242,10 @@ proc top_tree_taps {corner} {
 # are measured again in the next round. The count of cells is rounded down,
 # since their delay grows with the wire.
 proc top_port_skew {rounds} {
-  set slow      [lindex $::env(CORNERS) 0]
-  set fast      [lindex $::env(CORNERS) 1]
+  set corner    [lindex $::env(CORNERS) 0]
   set block     [ord::get_db_block]
   set registers [top_port_registers]
 
-  # Each sink: its corner, target offset, window and delay a cell
   set sinks   [dict create]
   set members [dict create]
   set targets [dict create]
@@ -1290,45 +1256,37 @@ proc top_port_skew {rounds} {
     dict set sinks $key $sink
     dict lappend members $key [top_pin_name [$inst findITerm CLK]]
     if {$kind eq "out" || ![dict exists $targets $key]} {
-      if {$kind eq "out"} {
-        dict set targets $key [list $slow $::top_port_offset_ps $::top_port_window_ps $::top_port_delay_ps]
-      } else {
-        dict set targets $key [list $fast -$::top_port_offset_fast_ps $::top_port_window_fast_ps $::top_port_delay_fast_ps]
-      }
+      dict set targets $key [expr {$kind eq "out" ? $::top_port_offset_ps : -$::top_port_offset_ps}]
     }
   }
 
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set means  [dict create]
-    set tapset [dict create]
-    foreach corner [list $slow $fast] {
-      dict set means  $corner [mean_clock_arrival clk $corner]
-      dict set tapset $corner [top_tree_taps $corner]
-    }
+    set mean   [mean_clock_arrival clk $corner]
+    set taps   [top_tree_taps $corner]
     set radius [expr {$::top_port_radius_um * [$block getDbUnitsPerMicron]}]
     set up     0
     set down   0
     dict for {key sink} $sinks {
-      lassign [dict get $targets $key] corner target window delay
       set sum 0.0
       foreach pin [dict get $members $key] {
         set sum [expr {$sum + [top_arrival $pin $corner]}]
       }
-      set offset [expr {$sum / [llength [dict get $members $key]] - [dict get $means $corner]}]
+      set offset [expr {$sum / [llength [dict get $members $key]] - $mean}]
+      set target [dict get $targets $key]
       set net    [$sink getNet]
-      if {$offset > $target + $window} {
+      if {$offset > $target + $::top_port_window_ps} {
         set wanted [expr {[top_arrival $key $corner] - ($offset - $target)}]
-        set moved  [top_tap_earlier [list $sink] [dict get $tapset $corner] $wanted $radius $window \
-                      $::top_port_delay_cell $delay clkport ::top_port_delays]
+        set moved  [top_tap_earlier [list $sink] $taps $wanted $radius $::top_port_window_ps \
+                      $::top_port_delay_cell $::top_port_delay_ps clkport ::top_port_delays]
         if {$moved eq ""} {
           continue
         }
         incr up
-      } elseif {$offset < $target - $window} {
+      } elseif {$offset < $target - $::top_port_window_ps} {
         lassign [$sink getAvgXY] found x y
         $sink disconnect
-        set count [expr {max(1, int(($target - $offset) / $delay))}]
+        set count [expr {max(1, int(($target - $offset) / $::top_port_delay_ps))}]
         for {set index 0} {$index < $count} {incr index} {
           set buffer [top_clock_buffer clkport_[incr ::top_port_delays] $::top_port_delay_cell $x $y]
           set next   [top_clock_net clkport_net$::top_port_delays]

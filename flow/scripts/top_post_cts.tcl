@@ -38,7 +38,7 @@ read_sdc $::env(BLOCK_SDC)
 # ----------------------------------------------------------------------------
 # Port registers
 # ----------------------------------------------------------------------------
-top_port_skew 8
+top_port_skew 5
 detailed_placement
 read_sdc $::env(BLOCK_SDC)
 estimate_parasitics -placement

@@ -220,7 +220,44 @@ they sit at the load pins and along the west strip, where the overflow is.
 Those of the slices' outputs would go with the slices' pins brought to
 their target.
 
-5 Not run
+5 Trial: input registers placed at FF, finer steps (fourteenth build)
+---------------------------------------------------------------------
+
+Three more changes were run as the fourteenth build's tree and global
+route stages, at commit 9062d36, on the same placed database: the input
+port registers moved to 12 ps ahead of the mean at FF (window 8 ps) in
+place of 20 ps ahead at SS, over eight rounds in place of five; and the
+strip roots and partition feeds given a last step of BUFx4f cells after
+the 25 ps cells. The strips then met within 8.9 ps at SS (thirteenth:
+12.8 ps), but one BUFx4f on a partition feed gave about 17 ps, so the
+slices' pins ended up to 10.7 ps late instead of early, and the port step
+had not settled after eight rounds (28 sinks still moved in the last):
+
+.. code-block:: text
+
+   [INFO FLW-0970] Port registers at slow: 2654, from -46.5 to 54.9 ps about the mean 770.1 ps.
+   [INFO FLW-0970] Port registers at fast: 2654, from -20.0 to 30.1 ps about the mean 481.2 ps.
+
+================================== ============== ==============
+Figure                             Thirteenth     Fourteenth
+================================== ============== ==============
+hold endpoints before repair       5,677          5,498
+hold buffers                       5,813          5,789
+setup WNS at SS, tree              -276.3 ps      -304.5 ps
+setup TNS at SS, tree              -101,698 ps    -140,816 ps
+hold WNS at FF, tree               -26.2 ps       +4.0 ps
+overflow, global route             48,807         49,260
+setup WNS at SS, global route      -392.0 ps      -426.3 ps
+hold WNS at FF, global route       -80.1 ps       -79.3 ps
+================================== ============== ==============
+
+The input registers placed at FF still took their hold buffers, since 12 ps
+ahead is far from the 50 ps that section 1 gives, and the port registers
+left the skew limit of 45.45 ps at SS on both sides. Setup is worse and the
+overflow the same, so the three changes were taken back in the commit that
+adds this section, and the committed flow is that of the thirteenth build.
+
+6 Not run
 ---------
 
 With 48,807 overflow at global route, the detailed route was not started,

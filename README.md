@@ -55,7 +55,10 @@ brought to its strip's median arrival and hold repaired to a 10 ps margin,
 the thirteenth build's tree stage ends at -276.3 ps with 5,813 hold
 buffers, and its global route overflows by 48,807 at -392.0 ps, at the
 load pins and in the south strip, 21,077 of it made by the hold buffers
-(runs/ece_top/thirteenth_build.rst). No detailed route was started. No routed top, sign-off run or flat
+(runs/ece_top/thirteenth_build.rst). A trial that placed the input
+registers by their arrival at FF and balanced the strips in finer steps
+left the overflow at 49,260 with worse setup, and was taken back. No
+detailed route was started. No routed top, sign-off run or flat
 timing carries the current RTL, and the top's ECO round is left out until
 it routes clean.
 
