@@ -10,8 +10,8 @@ This record follows the twelfth build record. The thirteenth build starts
 from the eleventh build's placed database (current RTL, committed flow up to
 placement) and runs the tree and global route stages with two changes to
 the tree stage, at commit cd61da2. The partitions are the committed builds,
-read through their final views. The top runs on 12 threads. No detailed
-route was made (section 5).
+read through their final views. The top runs on 12 threads. The build's
+detailed route and sign-off run are recorded in ``thirteenth_routed.rst``.
 
 1 Where the twelfth build's hold misses came from
 -------------------------------------------------
@@ -260,8 +260,7 @@ adds this section, and the committed flow is that of the thirteenth build.
 6 Not run
 ---------
 
-With 48,807 overflow at global route, the detailed route was not started,
-by the project's rule. No ECO round, final database, GDS, top sign-off run,
-flat timing, scan shift or gate-level run was made on the current RTL, and
-the top's best routed database is still the eighth build's, on the RTL
-before the last three changes after freeze.
+With 48,807 overflow at global route, the detailed route was not started
+within this record, by the project's rule. It was made later with the
+overflow left in, once the fourteenth build had left the overflow as high
+(``thirteenth_routed.rst``).

@@ -10,12 +10,12 @@ in the buffer. The design is built in ASAP7 as a top level `ece_top` with two
 hardened partitions, `ece_xor` (instance `u_xor`) and `ece_slice` (instances
 `u_slice0` to `u_slice3`), and 33 SRAM macros, with memory BIST and scan.
 
-<img src="runs/ece_top/eighth_build_final.png" width="300" alt="Routed engine, eighth build">
+<img src="runs/ece_top/thirteenth_routed.png" width="300" alt="Routed engine, thirteenth build">
 
-The whole engine as routed in the top's eighth build: `u_xor` and
+The whole engine as routed in the top's thirteenth build: `u_xor` and
 `u_slice0` in the northwest row, `u_slice1` to `u_slice3` along the south
-arm, the top's strips around them and the DDR5 controller's quarter to the
-northeast (runs/ece_top/eighth_build.rst).
+arm, the top's strips and the load port's margin around them and the DDR5
+controller's quarter to the northeast (runs/ece_top/thirteenth_routed.rst).
 
 ## Status
 
@@ -35,32 +35,24 @@ Two XOR builds that answer them stopped in the ECO round on a router error
 (runs/ece_xor/tree_fanout.rst), so the committed XOR flow is the one of run
 7.
 
-The top's best routed database is still its eighth build, with its whole
-sign-off run 5 (runs/ece_top/eighth_build.rst): it passes equivalence,
-crossings, macros, the static drop (1.82% VDD, 2.03% VSS against 2.5%),
-structure and every function check, and is open on setup (-384.7 ps at
-SS), output setup, hold, port skew, clock slew, slew, routing (6,570 router
-markers), LVS (238 shorts), DRC and levels. Its global route overflowed by
-10,671, most of it load data climbing the west strip beside `u_slice1`,
-and the router put 384 top segments on M6 inside `u_slice1`. The later
-builds move the load pins to the notch's vertical edge and the load port to
-the margin north of the northwest row, and are judged at placement and
-global route before any detailed route (runs/ece_top/ninth_build.rst). On the
-current RTL the top is placed at -115.6 ps setup at SS
-(runs/ece_top/eleventh_build.rst). Its tree stage, mended so that a root
-that the tree builder clones keeps its strip's clock, ended at -249.5 ps
-with 9,160 hold buffers, and the global route after it overflowed by
-66,967 (runs/ece_top/twelfth_build.rst). With each group of registers
-brought to its strip's median arrival and hold repaired to a 10 ps margin,
-the thirteenth build's tree stage ends at -276.3 ps with 5,813 hold
-buffers, and its global route overflows by 48,807 at -392.0 ps, at the
-load pins and in the south strip, 21,077 of it made by the hold buffers
-(runs/ece_top/thirteenth_build.rst). A trial that placed the input
-registers by their arrival at FF and balanced the strips in finer steps
-left the overflow at 49,260 with worse setup, and was taken back. No
-detailed route was started. No routed top, sign-off run or flat
-timing carries the current RTL, and the top's ECO round is left out until
-it routes clean.
+The top is routed on the current RTL in its thirteenth build
+(runs/ece_top/thirteenth_routed.rst). Three builds aimed at its global
+route overflow left it at 66,967, 48,807 and 49,260, most of it made by the
+hold buffers that the tree's skew needs at FF, at the load pins and in the
+south strip (runs/ece_top/twelfth_build.rst, thirteenth_build.rst). The
+thirteenth build was therefore routed with its 48,807 overflow, and its
+router ended three passes at 165,631 markers. Sign-off run 6 on it passes
+equivalence with the synthesized netlist, crossings, macros, the bench,
+gatesim, coverage, mutants, power and structure. It fails on size (35,061
+cells against 33,000), on the comparison with the RTL (2,641 registers
+reported differing, because synthesis renames the flip-flops of small
+register arrays; a synthesis that keeps their names passes it and is left
+for the next layout) and on the static drop (5.36% VDD, 5.60% VSS against 2.5%, at the
+east end of the margin north of the northwest row). It is open on setup
+(-475.1 ps at SS), hold (-76.5 ps at FF), port skew, clock slew, slew,
+routing, LVS (337 shorts), DRC and levels. Flat timing across the three
+levels gives -446.3 ps setup at SS and -89.4 ps hold at FF. The top's ECO
+round is left out until it routes clean.
 
 The open items stand in `signoff/pending`. The figures below come from the
 runs recorded in `runs/`, at the commit that adds them.
@@ -69,16 +61,16 @@ The table compares the specification's targets with the measured results.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -384.7 ps setup at SS and -51.0 ps hold at FF, routed with 6,570 router markers (eighth build); flat -421.4 ps setup, -60.3 ps hold (eighth build); current RTL -392.0 ps setup at global route, not routed (thirteenth build) | sign-off runs on the current RTL; top sign-off run 5 and flat timing (runs/ece_top/eighth_build.rst); runs/ece_top/thirteenth_build.rst |
+| Core clock | 909 ps at SS, 0.63 V, 100 C, 5% OCV | slice +10.5 ps setup, +11.4 ps hold; XOR partition +5.7 ps setup, -8.9 ps hold (extracted, sign-off); top -475.1 ps setup at SS and -76.5 ps hold at FF, routed with 48,807 global route overflow and 165,631 router markers (thirteenth build); flat -446.3 ps setup at SS, -89.4 ps hold at FF | sign-off runs on the current RTL; top sign-off run 6 and flat timing (runs/ece_top/thirteenth_routed.rst) |
 | Ingress throughput | 281.6 Gb/s | 281.63 Gb/s (2,560 beats in 2,560 cycles) | testbench `workload` run |
 | BIST run length | at most 8,000 cycles, every macro | 5,126 cycles, 33 macros pass; a stuck bit fails exactly its macro, on RTL and on both partitions' netlists | `bist`, `bist_fault` runs, sign-off gatesim |
 | Ingress to parity write | at most 11 cycles | 10 cycles, 11 with a parity wait (u_slice3) | specification 4.2, `parity` run |
 | Utilization at RTL freeze | slice 52%, XOR partition 46% | 52.0% and 45.9% at floorplan | runs/freeze.rst |
 | Channels between partitions | at most 12 um | 11.93 and 11.99 um, notch strip 11.88 um | top floorplan check on the placed top |
-| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 6.2% (routed, eighth build) | final databases (runs/ece_top/eighth_build.rst) |
-| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 1.82% VDD, 2.03% VSS | sign-off ir; top sign-off run 5 (runs/ece_top/eighth_build.rst) |
-| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 1915/1916/1915/1916; all 24 shift clean through the routed top | final databases; scan shift run on the eighth routed top (runs/ece_top/eighth_build.rst) |
-| Cells | about 114,000 (estimate) | synthesized: slice 9,270, XOR partition 22,892, top 24,651 of its own; 84,623 in all | synthesis at freeze |
+| SLVT share | at most 35% | slice 0.2%, XOR partition 1.0%; top 3.2% (routed, thirteenth build) | final databases (runs/ece_top/thirteenth_routed.rst) |
+| Static IR drop | 0.5% a partition, 2.5% top | slice and XOR partition pass; top 5.36% VDD, 5.60% VSS (fails, at the east end of the north margin) | sign-off ir; top sign-off run 6 (runs/ece_top/thirteenth_routed.rst) |
+| Scan | 24 chains, balanced within 10% | slice 472 x 4, XOR 588/589/589/589, top 3194 x 4; all 24 shift clean through the routed top | final databases; scan shift run on the thirteenth routed top (runs/ece_top/thirteenth_routed.rst) |
+| Cells | about 114,000 (estimate) | synthesized at freeze: slice 9,270, XOR partition 22,892, top 24,651 of its own, 84,623 in all; top on the current RTL 37,332 (35,061 besides buffers and ties, over the size limit of 33,000) | synthesis at freeze; top sign-off run 6 (runs/ece_top/thirteenth_routed.rst) |
 
 `NUM_SLOTS` is 8, the largest legal value, because even at 8 slots the
 slice synthesizes to 9,270 cells against its estimate of 20,000 (4,928 at 4
