@@ -212,6 +212,10 @@ run.
   margin north of the northwest row, between x 225 and 275 um and y 450
   and 475 um (195 pins on VDD, 258 on VSS), where the north strip's leaf
   buffers, the load port and the load pins meet at the die's north edge.
+  The drop rises toward that edge: at x 240 to 250 um the worst VDD pin
+  reads 8.9 mV between y 450 and 460 um, 16.2 mV between 460 and 470 um
+  and 37.6 mV in the rows above, so the grid that feeds the margin's last
+  rows is the first thing to read in the next layout.
   In the eighth build the load port and its pins were not in that
   margin.
 
