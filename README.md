@@ -109,7 +109,7 @@ level. Only SIGNOFF PASS counts as signed off.
 | `make signoff` | every level to GDS, the whole sign-off of each level, flat timing, the gate-level BIST count, scan shift and four-state runs on the final netlists, the top-wire check and the bound assertions of the testbench |
 | `make pin-plan` | doc/pin_plan.rst from the three final databases |
 
-CI runs `scripts/ci.sh` (through `.ci/run`) in about 14 minutes. The
+CI runs `scripts/ci.sh` (through `.ci/run`) in about 19 minutes. The
 partitions are tested where they stand, by the top's testbench, and the
 top's coverage and mutant draw cover the RTL of every level, so CI runs them
 once, at the top's configuration.
