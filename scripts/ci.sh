@@ -72,9 +72,16 @@ scripts/scan_shift_sim.py tests/cases/scan/two_chains.v --top two_chains --work 
 ! scripts/slvt_share.py tests/cases/slvt/slvt_heavy.v > $log/slvt_heavy.log 2>&1
 echo "scan and SLVT checks failed on their bad inputs, as they must"
 
+# The metal spacing check must find a gap at a short edge on each layer
+# and pass the same shapes drawn apart.
+tests/cases/metal_space/make_cases.py build/metal_space
+! scripts/check_metal_space.py build/metal_space/short_gap.gds > $log/metal_space_gap.log 2>&1
+grep -q "metal_space_gaps 3 " $log/metal_space_gap.log
+scripts/check_metal_space.py build/metal_space/clear.gds
+
 # Every step above stops the script on failure, so reaching here means all
-# 21 steps passed: lock, three design checks, bench, coverage, mutants,
+# 22 steps passed: lock, three design checks, bench, coverage, mutants,
 # placement, top synthesis, three early runs, the flat timing cases, two
-# floorplan checks, the floorplan cases, the four-state run, the scan case
-# and the two bad inputs.
-echo "ci: 21 passed, 0 failed"
+# floorplan checks, the floorplan cases, the four-state run, the scan case,
+# the two bad inputs and the metal spacing cases.
+echo "ci: 22 passed, 0 failed"

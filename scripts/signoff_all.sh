@@ -40,6 +40,14 @@ for block in ece_slice ece_xor; do
                              --setup flow/$block/config.mk --freeze
 done
 step "slvt ece_top"      scripts/slvt_share.py build/ece_top/final/final.odb
+
+# The sign-off deck drops M1 to M3 spacing markers at edges of 36 nm or
+# less and samples a large die's windows, so the 18 nm minimum is measured
+# here on every level's whole GDS.
+for level in ece_slice ece_xor ece_top; do
+  step "metal space $level" scripts/check_metal_space.py build/$level/final/final.gds --threads 4 \
+                              --places build/metal_space/$level.txt
+done
 step "floorplan ece_top" openroad -python -exit scripts/check_floorplan.py build/ece_top/final/final.odb \
                            --setup flow/ece_top/config.mk
 step "partition wires ece_top" scripts/check_partition_wires.py build/ece_top/final/6_final.def \
