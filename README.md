@@ -50,7 +50,9 @@ register arrays; a synthesis that keeps their names passes it and is left
 for the next layout) and on the static drop (5.36% VDD, 5.60% VSS against 2.5%, at the
 east end of the margin north of the northwest row). It is open on setup
 (-475.1 ps at SS), hold (-76.5 ps at FF), port skew, clock slew, slew,
-routing, LVS (337 shorts), DRC and levels. Flat timing across the three
+routing, LVS (337 shorts), DRC and levels. The project's M1 to M3 spacing
+check finds no gap on either partition's GDS and has not yet run on the
+top's (runs/ece_top/metal_space.rst). Flat timing across the three
 levels gives -446.3 ps setup at SS and -89.4 ps hold at FF. The top's ECO
 round is left out until it routes clean.
 
@@ -85,7 +87,7 @@ slots). No logic was added to reach an estimate.
 | `model/` | Python reference model, case generator and Murphi ordering models |
 | `constraints/` | SDC of each level and mode (`func`, `bist`, `scan_shift`) |
 | `flow/` | make-driven Tcl flow: per-block setup, floorplan, pins, grid, clock and ECO files |
-| `scripts/` | the project's own checks (four-state, scan shift, SLVT share, floorplan, top wires over partitions, flat timing, gate-level BIST count, supply bumps), the pin plan generator and CI |
+| `scripts/` | the project's own checks (four-state, scan shift, SLVT share, floorplan, top wires over partitions, M1 to M3 spacing, flat timing, gate-level BIST count, supply bumps), the pin plan generator and CI |
 | `signoff/` | sign-off configuration of each level, with the specification's limits |
 | `doc/` | specification, interface, integration notes and design review table |
 | `runs/` | run table, run records, layout pictures and report excerpts |
@@ -96,7 +98,11 @@ slots). No logic was added to reach an estimate.
 The flow needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7
 platform, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 rumur (for `make model`) and the sign-off command `signoff`, which judges every
-level. Only SIGNOFF PASS counts as signed off.
+level. Only SIGNOFF PASS counts as signed off. The command's DRC deck
+reports no M1 to M3 gap under 18 nm where one edge is 36 nm or shorter, and
+reads only a fifth of the top's die, so `scripts/check_metal_space.py`
+stands in for that rule on every level's whole GDS (the `drc_short_edges`
+row of `signoff/pending`).
 
 ## Use
 
