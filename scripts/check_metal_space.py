@@ -3,11 +3,11 @@
 # check_metal_space.py
 # Gaps under 18 nm on M1 to M3, whole die
 # ============================================================================
-# The kit asks for at least 18 nm between any two edges of M1, M2 or M3,
-# and more where an edge is short (ASAP7 design rule manual, rules M1.S to
-# M3.S). The sign-off deck drops every spacing marker that touches an edge
-# of 36 nm or less, and reads a sample of windows on a large die. This check
-# measures the 18 nm minimum at every edge length over the whole die.
+# The kit allows no two edges of M1, M2 or M3 closer than 18 nm, whatever
+# their length (ASAP7 design rule manual, spacing rules of M1 to M3). The
+# sign-off deck reports no such gap where one edge is 36 nm or shorter, and
+# reads only a sample of a large die, so the minimum is measured here at
+# every edge over the whole die.
 
 import argparse
 import collections
