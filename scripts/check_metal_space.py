@@ -5,9 +5,9 @@
 # ============================================================================
 # The kit allows no two edges of M1, M2 or M3 closer than 18 nm, whatever
 # their length (ASAP7 design rule manual, spacing rules of M1 to M3). The
-# sign-off deck reports no such gap where one edge is 36 nm or shorter, and
-# reads only a sample of a large die, so the minimum is measured here at
-# every edge over the whole die.
+# sign-off deck reports no such gap between an edge of 36 nm or less and a
+# longer one, and reads only a sample of a large die, so the minimum is
+# measured here at every edge over the whole die.
 
 import argparse
 import collections

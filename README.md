@@ -99,8 +99,8 @@ The flow needs OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and its ASAP7
 platform, OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 rumur (for `make model`) and the sign-off command `signoff`, which judges every
 level. Only SIGNOFF PASS counts as signed off. The command's DRC deck
-reports no M1 to M3 gap under 18 nm where one edge is 36 nm or shorter, and
-reads only a fifth of the top's die, so `scripts/check_metal_space.py`
+reports no M1 to M3 gap under 18 nm between an edge of 36 nm or less and a
+longer one, and reads only a fifth of the top's die, so `scripts/check_metal_space.py`
 stands in for that rule on every level's whole GDS (the `drc_short_edges`
 row of `signoff/pending`).
 
