@@ -202,6 +202,11 @@ ece_top     that build, sign-off run 6   -475.1    -235,800 -76.5      n/a      
             rtl and ir fail)
 ece_top     that build, flat timing      -446.3    -213,896 -89.4      n/a      n/a    n/a          ``ece_top/thirteenth_routed.rst``
             with both partitions
+ece_top     rebuild from commit 6ec5d4f, -414.2    -204,722 -76.6      47,506   n/a    not read     ``ece_top/metal_space.rst``
+            global route
+ece_top     that build routed with its   not read  not read not read   47,506   163824 not read     ``ece_top/metal_space.rst``
+            overflow (three passes),
+            final, GDS
 =========== ============================ ========= ======== ========== ======== ====== ============ ==========================
 
 The DRC column counts the router's markers; the KLayout deck's result is in

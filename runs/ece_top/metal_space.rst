@@ -64,9 +64,14 @@ shapes 36 nm apart, which it must pass:
 ---------
 
 Both partitions were built again from commit 4bfee3f and measured on their
-final GDS. The top's rebuild from the same commit did not reach its GDS in
-that run, and no earlier top layout was at hand, so the check has not run
-on the top.
+final GDS. The top was built again from commit 6ec5d4f, whose flow inputs
+equal those of 4bfee3f. Its synthesis, floorplan and placement databases
+come from the run on 4bfee3f, whose stage hashes match, and the placement's
+stage checks were run again before the stamp was written. Tree, global
+route, route, ECO and final then ran with ``make ece_top-final`` on 12
+threads. Its global route ended at 47,506 overflow and its detailed route
+at 163,824 markers after three passes, so it is not the thirteenth build's
+layout (48,807 and 165,631).
 
 The following table gives the gaps found.
 
@@ -75,23 +80,54 @@ Level       GDS                            M1      M2      M3
 =========== ============================== ======= ======= =======
 ece_slice   final, commit 4bfee3f          0       0       0
 ece_xor     final, commit 4bfee3f          0       0       0
-ece_top     not built to GDS               not run not run not run
+ece_top     final, commit 6ec5d4f          46      2,286   3,893
 =========== ============================== ======= ======= =======
 
-The nearest figures of the top are the router's own. Its last pass in the
-thirteenth build left these markers on M1 to M3 (thirteenth_routed.rst,
-section 1), among 165,631 on every layer:
+The check read the top's GDS in 2 minutes on 3 threads:
 
 .. code-block:: text
 
-   Viol/Layer          M1     M2     V2     M3
-   EOL                  0   2896      0   3511
-   Metal Spacing       32   2531      0   4204
-   Short                0  16481   1345  11241
+   build/ece_top/final/final.gds: top cell ece_top, 501 x 475 um, database unit 0.00025 um
 
-Those markers lie where the global route overflowed by 48,807, which is
-the top's open routing item. Whether every gap under 18 nm in the top's GDS
-lies at one of them has not been measured.
+   layer  gaps     at a short edge  both edges long
+   M1          46               46                0
+   M2        2286             2286                0
+   M3        3893             3893                0
+
+   metal_space_gaps 6225 (M1 to M3 under 18 nm)
+   0 passed, 1 failed
+
+The gaps run from 2 nm to 17 nm, and 3,906 of them are 8 nm. The split
+into short and long edges counts the facing parts of the two edges, which
+are short at almost every gap, so it does not tell which of the deck's
+rules would drop a gap. A scratch count with the deck's own test, a marker
+that touches an edge of 36 nm or less of the merged layer, also put every
+one of the 6,225 markers at a short edge.
+
+The places cluster where the top's global route overflows, as the next
+table shows (a count of the places file by region).
+
+=================================================== ======= ======= =======
+Region                                              M1      M2      M3
+=================================================== ======= ======= =======
+Load and flush pins, x 200 to 255 um, y above 340   45      1,067   1,436
+South strip, y below 55 um                          0       1,193   2,362
+West strip, x below 20 um                           1       18      77
+Elsewhere                                           0       8       18
+=================================================== ======= ======= =======
+
+Of the 6,225 places, 5,384 lie within 50 nm of one of the router's own
+markers in route/reports/5_route_drc.rpt (every M1 gap, 2,004 on M2 and
+3,334 on M3), mostly end-of-line spacing (1,433 on M2 and 1,988 on M3),
+metal spacing (46, 218 and 973) and end-of-line keep-out (294 and 352). The
+other 841 (282 on M2, 559 on M3) lie on no marker within that distance.
+
+Of the places where the sign-off deck reported M1.S.1 to M3.S.1 on a clean
+build of commit 42749a9, four have a gap of this build within 0.3 um
+(M1 at 8.812, 43.910 um and M3 at 288.765, 19.956, at 236.745, 457.983
+and at 239.301, 464.229 um), and the other five lie 0.4 to 9.2 um from the
+nearest one, because the two routes differ. The sign-off drc was not run
+on this build's GDS.
 
 4 Fix and what is left
 ----------------------
@@ -99,8 +135,9 @@ lies at one of them has not been measured.
 No layout fix was made. The top is routed with its overflow, and its
 router's unresolved spacing and end-of-line markers on M1 to M3 go only
 with a route that ends clean, which three builds aimed at the overflow
-have not reached. The top's gaps stand in ``signoff/pending``
-(``metal_space_ece_top``) until the check has run on a top GDS.
+have not reached. The top's 6,225 gaps stand in ``signoff/pending``
+(``metal_space_ece_top``) as a miss. The 841 gaps that lie on no router
+marker have not been examined one by one.
 
 The check covers only the 18 nm minimum on M1 to M3. The 25, 27 and 31 nm
 rules at short edges, which the deck also drops, and every other rule on

@@ -51,8 +51,9 @@ for the next layout) and on the static drop (5.36% VDD, 5.60% VSS against 2.5%, 
 east end of the margin north of the northwest row). It is open on setup
 (-475.1 ps at SS), hold (-76.5 ps at FF), port skew, clock slew, slew,
 routing, LVS (337 shorts), DRC and levels. The project's M1 to M3 spacing
-check finds no gap on either partition's GDS and has not yet run on the
-top's (runs/ece_top/metal_space.rst). Flat timing across the three
+check finds no gap on either partition's GDS and 6,225 gaps under 18 nm on
+the top's rebuilt from commit 6ec5d4f, where its route overflows
+(runs/ece_top/metal_space.rst). Flat timing across the three
 levels gives -446.3 ps setup at SS and -89.4 ps hold at FF. The top's ECO
 round is left out until it routes clean.
 
